@@ -1,0 +1,305 @@
+Interface of tseq
+=================
+
+This is what a user of the trigger sequencer sees at its ports and registers.
+The testbench and the reference model are written from this page and from
+the specification (spec.rst). A cycle is a rising edge of ``clk`` unless a
+ring cycle (a rising edge of ``ring_clk``) is named.
+
+Ports
+-----
+
+=================  ===  =====  ========  ==================================================
+Port               Dir  Width  Clock     Meaning
+=================  ===  =====  ========  ==================================================
+``clk``            in   1      \-        core clock, 7.0 ns
+``rst_n``          in   1      \-        core reset, asserted low asynchronously
+``smp_data``       in   256    clk       sample i, channel c at bit 32i+c, sample 0 oldest
+``smp_valid``      in   1      clk       the cycle carries a group of eight samples
+``cap_data``       out  288    clk       one buffer entry (see Capture entries)
+``cap_valid``      out  1      clk       ``cap_data`` holds an entry
+``cap_ready``      in   1      clk       the link takes the entry in this cycle
+``trig_out``       out  1      clk       one-cycle pulse for the trigger
+``trig_sample``    out  3      clk       sample position of the trigger, valid with ``trig_out``
+``ring_clk``       in   1      \-        ring clock, 40 ns, asynchronous to ``clk``
+``ring_rst_n``     in   1      \-        ring reset, asserted low asynchronously
+``ring_in_data``   in   16     ring_clk  ring word from the previous node
+``ring_in_valid``  in   1      ring_clk  ``ring_in_data`` holds a word
+``ring_in_first``  in   1      ring_clk  the word is a frame's header
+``ring_out_data``  out  16     ring_clk  ring word to the next node
+``ring_out_valid`` out  1      ring_clk  ``ring_out_data`` holds a word
+``ring_out_first`` out  1      ring_clk  the word is a frame's header
+``scan_en``        in   1      \-        scan shift enable, 0 in functional use
+``test_mode``      in   1      \-        scan test mode, 0 in functional use
+``scan_in``        in   16     \-        scan chain inputs
+``scan_out``       out  16     \-        scan chain outputs (held low before scan insertion)
+=================  ===  =====  ========  ==================================================
+
+A transfer on the capture link takes place in a cycle in which ``cap_valid``
+and ``cap_ready`` are both high. Once ``cap_valid`` is high it stays high,
+with ``cap_data`` unchanged, until the transfer, except at a core reset.
+
+Sequencer states
+----------------
+
+========  ====  ================================================================
+State     Code  Meaning
+========  ====  ================================================================
+idle      0     stopped; configuration and maps may be written
+acquiring 1     groups are processed, stored and searched for the trigger
+flushing  2     the last entries are written to the buffer after a stop
+draining  3     entries leave over the capture link, oldest first
+testing   4     the memory self-test runs on all 13 macros
+========  ====  ================================================================
+
+The sequencer leaves flushing for draining within 4 cycles, and draining for
+idle once every entry has been transferred. It leaves testing for idle once the
+self-test has finished or has been aborted.
+
+Processing a group
+------------------
+
+The sequencer has ``N_STATES`` states (16 in this build, 10 to 16 by
+parameter). A valid group in the acquiring state is processed as follows.
+The state at the start of the first group after arm is the start state
+(register START).
+
+Event codes
+  Matcher m (0 to 7) has, per channel c, the bits ``care``, ``level`` and
+  ``edge``. Channel c of sample i matches when ``care`` is 0, or when
+  ``x[i][c]`` equals ``level`` and, if ``edge`` is 1, ``x[i][c]`` differs from
+  ``x[i-1][c]``. Bit m of the event code ``e[i]`` is 1 when all 32 channels
+  match. ``x[-1]`` is sample 7 of the last group that had ``smp_valid`` high,
+  in any state (it is 0 after a core reset).
+
+States after each sample
+  Lane i holds map ``M_i``: at entry ``e``, bits ``4s+3:4s`` give the next
+  state from state s. With S the state at the start of the group,
+  ``s[0] = M_0[e[0]][S]`` and ``s[i] = M_i[e[i]][s[i-1]]``. The action of
+  sample i comes from the state ``s[i]``, reached after it. Map values must
+  be below ``N_STATES``.
+
+Actions
+  Each state has a store, a trigger and a stop bit. The stop position is the
+  first i whose ``s[i]`` has stop. Sample i is stored when ``s[i]`` has store
+  and i is at or before the stop position. The trigger fires at the first i
+  whose ``s[i]`` has trigger, if i is at or before the stop position and no
+  trigger has fired since arm. The group with a stop is the last one processed.
+
+Timeout
+  The counter holds the number of groups that both started and ended in the
+  present state S since S was entered. A group that starts and ends in S,
+  with ``TIMEOUT[S]`` not 0 and the counter reaching ``TIMEOUT[S]`` with it,
+  makes the next group start in ``TARGET[S]`` and clears the counter. A group
+  that ends in another state clears the counter, and the next group starts in
+  ``s[7]``. A timeout of 1 therefore moves on after the first whole group
+  spent in S.
+
+Timestamp
+  The timestamp counts samples since arm, 48 bits, wrapping. The group with
+  index g (0 for the first valid group processed after arm) has the timestamp
+  8g, and its sample i has 8g + i.
+
+Cycles with ``smp_valid`` low carry no samples. They change no state, counter,
+timestamp or previous sample.
+
+Trigger output
+  ``trig_out`` is high for one cycle, with ``trig_sample`` equal to the
+  trigger's sample position. The edge that samples ``trig_out`` high is the
+  8th rising edge after the edge that captured the group at the west pins
+  (the trigger latency is 8 cycles). ``trig_sample`` is 0 when ``trig_out``
+  is low.
+
+Capture entries
+---------------
+
+A processed group with at least one stored sample writes one entry into the
+circular buffer of 256 entries. When the group index g lies more than
+16,777,215 groups after the previous entry (or after 0, for the first entry),
+a marker entry is written just before the group's entry.
+
+==============  ===========================  ===================================================
+``cap_data``    Group entry                  Marker entry
+==============  ===========================  ===================================================
+255:0           the group's eight samples,   47:0 the group's timestamp 8g, 255:48 zero
+                as on ``smp_data``
+279:256         delta: g minus the group     0
+                index of the previous
+                entry, or g for the first;
+                0 after a marker
+287:280         valid mask, bit i for        0
+                stored sample i
+==============  ===========================  ===================================================
+
+Every stored group thus takes one or two entries, so the buffer keeps at least
+the newest 128 stored groups. With more than 256 entries written, the oldest
+are overwritten. After a stop the buffer drains oldest first: the number of
+entries is ``min(written, 256)``. Entry k of the drain is at buffer index
+``(next - count + k) mod 256``, where next is the index that the next write
+would have taken.
+
+The entries can be dated from LAST_TIME, the timestamp of the newest group
+entry, by going backwards: an entry's group lies ``delta`` groups after the
+previous entry's, and a marker gives its group's timestamp outright.
+
+Control ring
+------------
+
+Each node takes a word from ``ring_in_*`` and passes it to ``ring_out_*`` one
+ring cycle later. Words of frames for other nodes pass unchanged. While
+``ring_rst_n`` is low, ``ring_out_valid`` and ``ring_out_first`` are low.
+
+Frames
+  A frame is N + 11 words. The header word has ``ring_in_first`` high.
+
+  ======  ==========================  ==========================
+  Word    Write frame                 Read frame
+  ======  ==========================  ==========================
+  0       header                      header
+  1       address                     address
+  2       data 0 (bits 15:0)          pad
+  ...     data 1 to N-1               pad (8 in all)
+  N+2     pad                         data 0, filled by the node
+  ...     pad (8 in all)              data 1 to N-1, filled
+  N+10    status, filled              status, filled
+  ======  ==========================  ==========================
+
+  Header bits: 15:12 node number, 11:8 operation (1 read, 2 write),
+  2:0 N, the number of data words (1 to 4). Bits 7:3 are 0. The node number
+  of tseq is the parameter ``NODE`` (0 in this build).
+
+  A node takes a frame when the header names it. It passes every word of
+  that frame on, and in place of the read data and status words it sends
+  its own values. The data words form a 64-bit value, data 0 lowest, and a
+  write of N words sets the upper 64 - 16N bits to 0.
+
+  Address bits: 15 selects the space (0 register, 1 map). For a register,
+  7:0 give its index and 14:8 are 0. For a map word, 10:8 give the lane and
+  7:0 the entry, and 14:11 are 0.
+
+Status word
+  =====  ========  ===========================================================
+  Code   Name      Meaning
+  =====  ========  ===========================================================
+  1      done      the access took place
+  2      refused   not allowed in the present sequencer state, not executed
+  3      retry     the handshake was busy or the core in reset, not executed
+  4      error     bad header, address or command, or a request met a core
+                   reset; not executed (see Resets)
+  =====  ========  ===========================================================
+
+  Bits 2:0 hold the code, bits 6:4 the sequencer state as the core saw it
+  (0 for retry), and the other bits are 0. Read data words are 0 unless the
+  code is done.
+
+Timing of a frame
+  The node starts the access to the core after the last data word of a write,
+  or after the address word of a read. The access takes at most 7 ring cycles,
+  which the 8 pad words cover, so back-to-back frames never see retry for a
+  busy handshake. A frame whose access starts while the previous one has not
+  finished, or while the core is in reset, gets retry.
+
+Header errors
+  An operation other than read or write, or N of 0 or above 4, gets error and
+  no access. A header that arrives before the current frame's N + 11 words
+  have passed ends that frame: it is passed on as received, no access is
+  started for it if none has begun, and the new header is decoded.
+
+Registers
+---------
+
+Every register is 64 bits wide. Unused bits read 0 and ignore writes.
+
+=====  ============  ====  =====================================================
+Index  Name          Kind  Fields
+=====  ============  ====  =====================================================
+0x00   ID            RO    31:0 0x54534551, 39:32 ``N_STATES``
+0x01   COMMAND       WO    0 arm, 1 stop, 2 abort, 3 self-test start; exactly one
+                           bit may be set. Reads 0
+0x02   STATUS        RO    2:0 state, 3 triggered, 4 trigger entry lost,
+                           8 self-test done, 9 self-test aborted,
+                           28:16 self-test fail per macro, 40:32 entry count,
+                           55:48 trigger entry
+0x03   TRIG_TIME     RO    47:0 timestamp of the trigger sample, 50:48 its
+                           sample position
+0x04   LAST_TIME     RO    47:0 timestamp of the newest group entry
+0x05   START         RW    3:0 start state
+0x10+  MATCH_LC m    RW    m = 0 to 7 at 0x10 + 2m: 31:0 care, 63:32 level,
+                           bit c for channel c
+0x11+  MATCH_E m     RW    at 0x11 + 2m: 31:0 edge
+0x40+  STATE s       RW    s = 0 to ``N_STATES`` - 1 at 0x40 + s: 23:0 timeout,
+                           27:24 target, 32 store, 33 trigger, 34 stop
+=====  ============  ====  =====================================================
+
+Any other index is an error. The self-test fail bits are ordered map lanes
+0 to 7, capture words 0 to 3, then the entry-word macro. Entry count and the
+trigger fields are set at arm and hold their values until the next arm.
+Triggered is set when the trigger fires. The trigger entry is the buffer
+index of the entry of the trigger's group, and trigger entry lost is 1 when
+the trigger sample was not stored or its entry has been overwritten by a
+later one. After a self-test all maps and the buffer hold test data.
+
+Map words are written and read at their lane and entry, and take no part in
+processing until the next arm.
+
+Outcome of each request
+-----------------------
+
+The table gives the status code of each access in each sequencer state.
+
+=====================  =======  =========  ========  ========  =======
+Access                 idle     acquiring  flushing  draining  testing
+=====================  =======  =========  ========  ========  =======
+register read          done     done       done      done      done
+configuration write    done     refused    refused   refused   refused
+map write              done     refused    refused   refused   refused
+map read               done     refused    refused   refused   refused
+arm                    done     refused    refused   refused   refused
+stop                   done     done       done      done      done
+abort                  done     done       done      done      done
+self-test start        done     refused    refused   refused   refused
+=====================  =======  =========  ========  ========  =======
+
+Their effects:
+
+- arm clears the buffer (entry count 0), the timestamp, the timeout counter,
+  the trigger flags and fields, and loads the start state; it enters
+  acquiring. Groups that reach the west pins within 10 cycles either side of
+  the arm's execution may or may not be processed, so the user keeps
+  ``smp_valid`` low then.
+- stop in acquiring ends processing after the group being processed, if any;
+  a group in flight behind it is not processed. Flushing and draining
+  follow. Elsewhere it has no effect.
+- abort in acquiring or flushing goes to idle without a drain. In draining,
+  no further entry is read; the entries already in the link stage (at most 4)
+  are still transferred in order, and idle follows. In testing the self-test
+  winds down through its guard cycle, sets aborted and goes to idle. In idle
+  it has no effect.
+- self-test start clears the self-test flags and enters testing.
+
+A write to a read-only register, or COMMAND with other than one bit set, is
+an error. The refused and error outcomes change nothing.
+
+The stop action and a stop command in the same cycle give one stop. An abort
+that meets a stop action in the same cycle wins.
+
+Resets
+------
+
+``rst_n`` alone resets the whole core: the sequencer goes to idle, every
+register and counter goes to 0 (START too), ``cap_valid`` and ``trig_out``
+fall, and the maps and the buffer keep their contents. While it is low, and
+in the first cycle after it, no group is taken and no transfer is offered.
+The ring node keeps running: frames for tseq get retry while the core is in
+reset as the node sees it. A request that the core finds up in the first cycle
+after its reset gets error and is not executed. A configuration write that
+took place before the reset is undone by it; a map write is not.
+
+``ring_rst_n`` alone resets the ring node only. Acquisition, draining and
+the self-test go on. While it is low the node drives no valid word, and after
+it the node decodes only from the next header word. A request in flight is
+either executed once, with its own data, or not at all, and never left
+pending: the core completes the handshake when the node lets the request
+fall.
+
+``test_mode`` high bypasses both reset synchronizers, for scan.

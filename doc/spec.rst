@@ -1,0 +1,259 @@
+tseq specification
+==================
+
+The trigger sequencer takes a group of eight 32-channel samples every core
+cycle from the front end's deserializer, turns each sample into an 8-bit event
+code, and steps a state machine of up to 16 states through all eight samples
+within that one cycle. The state reached after each sample decides which
+samples are stored, when the trigger goes out and when acquisition stops.
+After a stop the capture buffer drains over a 288-bit valid/ready link to the
+chip's serializers. A register ring on its own 25 MHz clock loads the
+configuration while the sequencer is idle and starts the memory self-test.
+
+The block is one flat level, ``tseq``, on IHP SG13G2 with 13 SRAM macros.
+What the user sees at its ports and registers is in interface.rst, which is
+the reference for verification. This page is the plan behind it: the
+pipeline, the units, the clocks, the floorplan, the power grid and the test
+structure, with the sizes and margins that drive them.
+
+Operation
+---------
+
+Each channel slice compares one channel of all eight samples with eight
+matchers. The 64 event bits are AND trees across the 32 slices, giving one
+8-bit code per sample. Sample i addresses the map SRAM of lane i. A map entry
+holds, for that event code, the next state for each of the 16 states, so the
+lane's read word is a complete state-transition function ``M_i`` for its
+sample.
+
+Three levels of a Kogge-Stone prefix network then compose the eight
+functions, so ``P_i = M_i after ... after M_0`` for every i. A composition
+``h = g after f`` is ``h[s] = g[f[s]]`` for each of the 16 states s: sixteen
+4-bit 16:1 multiplexers. Seven, six and four compositions make up the three
+levels, 17 in all. The state register closes the only loop. In one cycle it
+selects ``P_i[S]`` in all eight lanes to get the state after each sample, looks
+up the actions of those states, and loads ``P_7[S]``, or the timeout target,
+as the state for the next group. The map read and the composition run ahead
+of the loop, so the loop stays a few multiplexer levels deep and the block
+takes a new group every cycle whatever the state count.
+
+A group with a stored sample becomes one buffer entry of 288 bits: the eight
+samples and an entry word with the valid mask and the number of groups since
+the previous entry. For a gap of more than 2^24 - 1 groups (117 ms at
+142.9 MHz) a marker entry with the absolute timestamp is written first.
+After a stop the entries drain oldest first through a two-entry skid buffer
+at the east edge.
+
+Pipeline
+--------
+
+Cycle n is the cycle in which a group is at the west pins, and edge E0 ends
+it by loading the input register. Each later edge moves the group one stage.
+
+=========  ===============================================  ==========================
+Edge       Work before the edge                             Registers loaded
+=========  ===============================================  ==========================
+E0         pins to the input register at the west edge      ``in_data`` (256), valid,
+                                                            previous sample (32)
+E1         64 matchers, event trees, map address            address inside the SRAM
+E2         map SRAM read, 5.2 ns clock-to-output at slow    ``MAPQ``, 64 per lane
+E3 to E5   three prefix levels                              512 per level
+E6         state loop: select, actions, next state          state, counter, group
+                                                            results
+E7         trigger register near the north pins, entry      ``trig_out``, capture
+           formed                                           write registers
+E8         the chip samples ``trig_out``; the capture       SRAM write
+           SRAM writes the entry
+=========  ===============================================  ==========================
+
+The trigger latency counts edges from E0 to the edge at which the chip
+samples ``trig_out`` high: 8, for every group, against the limit of 9. The
+samples travel beside the pipeline in a seven-stage delay line (1,792 flops),
+whose last stage is the capture write data. Each stage loads only when the
+stage before holds a valid group, behind its own clock gate.
+
+Timing budget
+-------------
+
+The loop and the map read are the two paths that set the clock.
+
+=============================  ===========================================
+Path                           Budget at the slow corner
+=============================  ===========================================
+SRAM read into ``MAPQ``        7.0 - 5.22 x 1.05 - 0.2 uncertainty =
+                               1.32 ns for setup and wire, so ``MAPQ``
+                               sits in the channel beside the pins
+Sample bus into ``in_data``    7.0 - 4.55 - 0.2 = 2.25 ns from pin to
+                               flop, so the input registers sit at the
+                               west pins
+``trig_out`` to the pin        7.0 - 3.85 - 0.2 = 2.95 ns
+Capture link to the pins       7.0 - 3.15 - 0.2 = 3.65 ns
+``cap_ready`` input            7.0 - 2.8 - 0.2 = 4.0 ns, into the skid
+                               buffer only
+Ring ports                     16 ns of the 40 ns ring cycle
+=============================  ===========================================
+
+The skid buffer keeps ``cap_ready`` out of the SRAM read control. Its
+upstream ready is a register, and the second entry takes the one word that
+arrives in the cycle the link stalls.
+
+Units
+-----
+
+================================  ==========================================  =========
+Unit                              Module                                      Registers
+================================  ==========================================  =========
+input and previous sample         ``tseq_input``                              289
+matchers, 32 channel slices       ``tseq_match_slice``                        768
+event trees, 64                   ``tseq_event``                              0
+map lanes, 8                      ``tseq_map_lane``                           512
+composition, 17 crossbars         ``tseq_compose``, ``tseq_prefix``           1,536
+state, actions, timeout           ``tseq_state``, ``tseq_timestamp``          about 600
+sample delay line                 ``tseq_delay``                              1,792
+capture and drain                 ``tseq_capture``, ``tseq_drain``            about 1,200
+configuration, status, control    ``tseq_regs``                               about 300
+ring node and handshake           ``tseq_ring_node``                          about 250
+memory self-test                  ``tseq_mbist``                              about 150
+wrappers                          ``tseq_sram_256x64``, ``tseq_sram_256x32``,
+                                  ``tseq_clock_gate``, ``tseq_sync``,
+                                  ``tseq_reset_sync``, ``tseq_lockup``
+================================  ==========================================  =========
+
+The configuration sits where it is used. Each channel slice holds its own 24
+matcher bits, so no configuration bit leaves its slice, and the state core
+holds the 16 actions, timeouts and targets and the start state. The register
+block in the core clock domain decodes ring accesses into a configuration
+bus, runs the sequencer states and holds the status.
+
+``N_STATES`` sets the number of states (planned 16, accepted 10 to 16). It
+scales the composition, whose crossbars are ``N_STATES`` multiplexers of
+``N_STATES`` inputs each, and the state tables, but not the throughput. It is
+set from the first synthesis to come nearest to 31,000 logic cells (see the
+runs table in runs/).
+
+Clocks, resets and modes
+------------------------
+
+``clk`` clocks everything but the ring node, and ``ring_clk`` clocks the ring
+node and its side of the handshake. The two are asynchronous. The node and
+the register block exchange one access at a time by a four-phase
+request/acknowledge handshake. The request and the acknowledge each pass a
+two-flop synchronizer without reset, so that after a reset of either side
+each sees the other's true level at once, and the address, data and answer
+registers are held still while the request is up.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. The core reset also has a synchronizer into
+``ring_clk``, so that the node never raises a request while the core is in
+reset. The configuration lives in the core domain and only ``rst_n`` resets
+it, so a ring reset never disturbs a running acquisition. ``test_mode``
+bypasses the reset synchronizers for scan.
+
+======  ========  ========  ==========================  =========================================
+Mode    clk       ring_clk  Held                        Checks
+======  ========  ========  ==========================  =========================================
+func    7.0 ns    40 ns     scan_en 0, test_mode 0      setup at slow, hold at slow and fast
+shift   40 ns     40 ns     scan_en 1, test_mode 1      chains through clock gates and lockups
+bist    7.0 ns    40 ns     scan_en 0, test_mode 0,     macros driven through their BIST ports
+                            self-test active            at speed
+======  ========  ========  ==========================  =========================================
+
+Uncertainty is 0.2 ns for setup and 0.05 ns for hold, with 5% on-chip
+variation on cells and nets. The crossings between the two clocks and the
+asynchronous resets are bounded by ``set_max_delay -ignore_clock_latency``
+of 7.0 ns with the hold check removed. ``A_CLK`` and ``A_BIST_CLK`` of every
+macro share one net, because the macro's Liberty times ``A_DOUT`` from
+``A_CLK`` only.
+
+Memory self-test
+----------------
+
+One engine drives all 13 macros in parallel through their BIST ports while
+the sequencer is in its testing state. It runs March C-::
+
+    up/down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up/down (r0)
+
+which is 10 operations per word, once with a solid and once with a
+checkerboard background: 5,120 operations, about 36 us at 7.0 ns. The march
+test follows "RTL to GDS: DFT. Scan, BIST, ATPG", section 4.1 (March
+algorithm), and the thesis "Efficient Yield and Reliability Enhancement
+Techniques for Random Access Memories", which uses march tests throughout. Each macro's read data is
+compared after the register behind the macro, and a fail flag is kept per
+macro. ``A_MEN`` and ``A_BIST_MEN`` are low for the cycle before and the
+cycle after each change of ``A_BIST_EN``, as the macro datasheet requires.
+The test overwrites the maps and the buffer. ``A_DLY`` is tied to 1.
+
+Floorplan
+---------
+
+The die is a rectangle of 3:2 with the long edges west and east. The twelve
+64-bit macros stand in one column, paired with their pin edges facing a shared
+channel, and the pairs stand back to back. From south to north the column
+holds capture words 0 and 1, 2 and 3, then map lanes 0 and 1, 2 and 3, 4 and
+5, 6 and 7. The 256x32 entry macro stands at the south end of the east spine
+with its pins facing north. Macros block Metal1 to Metal4, so only Metal5
+crosses the column, and all north-south logic runs in the west strip or the
+east spine.
+
+==============  ================================================================
+Region          Contents
+==============  ================================================================
+west strip      32 channel slices along the edge, event trees, start of the
+                delay line
+channels        ``MAPQ``, map write data, capture write and read registers,
+                self-test compares, end of the delay line
+east spine      composition levels beside the map lanes, state core at their
+                mid-height, entry word and capture control, skid buffer and
+                link registers at the east edge beside the capture macros,
+                trigger register and ring node at the north end
+edges           west: samples, ``clk``, ``rst_n``; east: capture link over the
+                southern half; north: trigger and ring; south: scan
+==============  ================================================================
+
+The outline follows from 46% utilization, which is low because the
+composition network is wire-bound. Utilization is the standard-cell area
+(logic, registers, buffers, clock tree, spares and antenna diodes, without
+fill and decap) over the core area less the macros. The macros take
+12 x 93,181 + 49,490 = 1,167,660 um2. With an estimated placed cell area A,
+the core area is A / 0.46 + 1.168 mm2, and its height is 1.5 times its width.
+For A = 0.9 mm2 that is 3.12 mm2, or 1.44 by 2.16 mm. The column of twelve
+macros is 1,425 um tall. With five back-to-back gaps of 15 um and six channels
+of width w it is 1,500 + 6w um, which must stay at least 40 um below the core
+height: w = 100 um needs a core of 2,140 um, and the 60 um minimum needs
+1,900 um, which a placed cell area of 0.57 mm2 or more gives. The measured
+cell area fixes the outline at RTL freeze.
+
+Power
+-----
+
+VDD and VSS each have five taps on the north edge and five on the south edge,
+fixed by the chip's power plan. The block's power pins are TopMetal2 shapes at
+those taps only, evenly spaced and alternating. Metal1 rails feed the rows,
+Metal5 straps cross the rows and each macro's Metal4 supply pins, TopMetal1
+straps carry the current north and south from the taps, and TopMetal2 straps
+join them. ``VDDARRAY`` joins VDD. The drop limit is 2% per rail at 1.25 times
+the workload's power. Static drop is linear in current, so the sign-off limit
+is 1.6% at the workload's own power.
+
+Decap fills at least 5% of the standard-cell area, and at least 3% of every
+100 um window of logic. Spare groups (scan flop, mux2, nand2, nor2, inverter,
+inputs tied) make up about 1% of the instances, on a grid that leaves no cell
+more than 150 um from a group.
+
+Test
+----
+
+Sixteen full-scan chains of about 450 flops are stitched by location after
+global placement and balanced within one flop. A chain that changes clock
+domain gets a lockup latch (``sg13g2_dllrq_1`` with its reset tied off) at the
+change, as "RTL to GDS: DFT. Scan, BIST, ATPG" describes in section 2.3
+(lockup latches for clock skew and hold), and no chain ends on a
+synchronizer's first stage.
+Clock gates are ``sg13g2_slgcp_1``, whose test enable takes ``scan_en``, so
+every gated register shifts.
+
+Hand-off
+--------
+
+``make`` builds the filled GDS, the LEF abstract, Liberty for each corner, the
+netlist, the SPEF and the SDC of each mode.
