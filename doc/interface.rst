@@ -59,7 +59,7 @@ self-test has finished or has been aborted.
 Processing a group
 ------------------
 
-The sequencer has ``N_STATES`` states (16 in this build, 10 to 16 by
+The sequencer has ``N_STATES`` states (10 in this build, 10 to 16 by
 parameter). A valid group in the acquiring state is processed as follows.
 The state at the start of the first group after arm is the start state
 (register START).
@@ -150,22 +150,25 @@ ring cycle later. Words of frames for other nodes pass unchanged. While
 ``ring_rst_n`` is low, ``ring_out_valid`` and ``ring_out_first`` are low.
 
 Frames
-  A frame is N + 11 words. The header word has ``ring_in_first`` high.
+  A frame is N + 11 words, numbered from 0. The header word has
+  ``ring_in_first`` high.
 
-  ======  ==========================  ==========================
-  Word    Write frame                 Read frame
-  ======  ==========================  ==========================
-  0       header                      header
-  1       address                     address
-  2       data 0 (bits 15:0)          pad
-  ...     data 1 to N-1               pad (8 in all)
-  N+2     pad                         data 0, filled by the node
-  ...     pad (8 in all)              data 1 to N-1, filled
-  N+10    status, filled              status, filled
-  ======  ==========================  ==========================
+  ===========  ==============================  ==============================
+  Words        Write frame                     Read frame
+  ===========  ==============================  ==============================
+  0            header                          header
+  1            address                         address
+  2 to N+1     data 0 to N-1                   pad
+  N+2 to 9     pad                             pad
+  10 to N+9    pad                             data 0 to N-1, filled by the node
+  N+10         status, filled by the node      status, filled by the node
+  ===========  ==============================  ==============================
+
+  Both frames have 8 pad words: a write frame at words N+2 to N+9, a read
+  frame at words 2 to 9.
 
   Header bits: 15:12 node number, 11:8 operation (1 read, 2 write),
-  2:0 N, the number of data words (1 to 4). Bits 7:3 are 0. The node number
+  2:0 N, the number of data words (1 to 4). Bits 7:3 must be 0. The node number
   of tseq is the parameter ``NODE`` (0 in this build).
 
   A node takes a frame when the header names it. It passes every word of
@@ -197,12 +200,14 @@ Timing of a frame
   or after the address word of a read. The access takes at most 7 ring cycles,
   which the 8 pad words cover, so back-to-back frames never see retry for a
   busy handshake. A frame whose access starts while the previous one has not
-  finished, or while the core is in reset, gets retry.
+  finished, or while the core is in reset, gets retry. So does a frame whose
+  access would start within 3 ring cycles after the node's own reset, so that
+  a late answer to a request cut by that reset is never taken for a new one.
 
 Header errors
-  An operation other than read or write, or N of 0 or above 4, gets error and
-  no access. A header that arrives before the current frame's N + 11 words
-  have passed ends that frame: it is passed on as received, no access is
+  An operation other than read or write, N of 0 or above 4, or a header with
+  bits 7:3 not 0 gets error and no access. A header that arrives before the
+  current frame's N + 11 words have passed ends that frame: it is passed on as received, no access is
   started for it if none has begun, and the new header is decoded.
 
 Registers
@@ -237,7 +242,11 @@ trigger fields are set at arm and hold their values until the next arm.
 Triggered is set when the trigger fires. The trigger entry is the buffer
 index of the entry of the trigger's group, and trigger entry lost is 1 when
 the trigger sample was not stored or its entry has been overwritten by a
-later one. After a self-test all maps and the buffer hold test data.
+later one. When the trigger's group has no entry at all, the trigger entry
+reads 0 and trigger entry lost is 1. LAST_TIME is 0 after arm until the first
+group entry. Self-test done and aborted never read 1 together, and the fail
+bits of an aborted run are kept. After a self-test all maps and the buffer
+hold test data.
 
 Map words are written and read at their lane and entry, and take no part in
 processing until the next arm.

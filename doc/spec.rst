@@ -127,9 +127,27 @@ bus, runs the sequencer states and holds the status.
 
 ``N_STATES`` sets the number of states (planned 16, accepted 10 to 16). It
 scales the composition, whose crossbars are ``N_STATES`` multiplexers of
-``N_STATES`` inputs each, and the state tables, but not the throughput. It is
-set from the first synthesis to come nearest to 31,000 logic cells (see the
-runs table in runs/).
+``N_STATES`` inputs each, and the state tables, but not the throughput. The
+first synthesis at 16 states gave 48,237 logic cells (buffers and ties
+aside), well above the planned 31,000, because each 4-bit 16:1 crossbar
+output maps to a decoded AND-OR tree of about 11 small cells rather than to
+a few 4:1 multiplexers, and the match slices take about 11,700 cells instead
+of 7,000. With fewer states the count falls:
+
+========  ===========  =========
+States    Logic cells  Registers
+========  ===========  =========
+16        48,308       7,119
+14        39,161       6,977
+12        36,094       6,835
+10        32,703       6,693
+========  ===========  =========
+
+So this build uses 10 states, the setting nearest to 31,000, and the
+estimate of 31,000 cells is corrected to about 33,000 at that setting. The
+composition and the match slices are built as the plan draws them, and
+nothing is padded or cut to meet the estimate. runs/ records each count with
+its run.
 
 Clocks, resets and modes
 ------------------------
