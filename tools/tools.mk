@@ -1,0 +1,11 @@
+# Tool commands of the flow. Every other make file and script names these
+# variables only, so that a tool can be replaced in this one place.
+
+SYNTH    ?= gatesyn
+PNR      ?= laypnr
+SIM      ?= poppy
+EQUIV    ?= eqcheck
+THREADS  ?= 4
+
+include tools/synth.mk
+include tools/layout.mk
