@@ -61,16 +61,32 @@ module tseq_match_slice (
   end
 
   // Configuration read
+  // The read-back is registered here, at the west edge, because the index
+  // comes from the register block in the east spine and the data goes back
+  // there: one crossing of the die each way, in two cycles.
+  logic read_lo;
+  logic read_hi;
+
   always_comb begin
-    rd_lo = 1'b0;
-    rd_hi = 1'b0;
+    read_lo = 1'b0;
+    read_hi = 1'b0;
     if (cfg_index[7:4] == 4'h1) begin
       if (cfg_index[0]) begin
-        rd_lo = edge_mode[cfg_index[3:1]];
+        read_lo = edge_mode[cfg_index[3:1]];
       end else begin
-        rd_lo = care[cfg_index[3:1]];
-        rd_hi = level[cfg_index[3:1]];
+        read_lo = care[cfg_index[3:1]];
+        read_hi = level[cfg_index[3:1]];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_lo <= 1'b0;
+      rd_hi <= 1'b0;
+    end else begin
+      rd_lo <= read_lo;
+      rd_hi <= read_hi;
     end
   end
 

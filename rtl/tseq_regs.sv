@@ -158,8 +158,9 @@ module tseq_regs #(
 
   // Handshake sequence
   // Step 1 carries the pulses. A register read loads its data at the end of
-  // step 1 and a map read at the end of step 3, two edges after map_req, and
-  // ack rises one cycle after that.
+  // step 2, since the match slices register their read-back, and a map read
+  // at the end of step 3, two edges after map_req. Ack rises with the data
+  // of a register read and one cycle after that of a map read.
   logic       first_cycle;
   logic [2:0] step;
   logic       begin_access;
@@ -287,7 +288,7 @@ module tseq_regs #(
       hs_rdata <= '0;
     end else if (begin_access) begin
       hs_rdata <= '0;
-    end else if (step == 3'd1 && reg_read) begin
+    end else if (step == 3'd2 && reg_read) begin
       hs_rdata <= reg_rdata;
     end else if (step == 3'd3) begin
       hs_rdata <= lane_word;

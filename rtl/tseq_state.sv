@@ -241,18 +241,29 @@ module tseq_state #(
     end
   end
 
-  // Trigger flag and time, one trigger per arm. The group timestamp is a
-  // multiple of 8, so the sample position goes into its low bits unadded.
+  // Trigger flag, one trigger per arm
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fired_q <= 1'b0;
-      trig_time <= 51'd0;
     end else if (arm) begin
       fired_q <= 1'b0;
-      trig_time <= 51'd0;
     end else if (fire) begin
       fired_q <= 1'b1;
-      trig_time <= {trigger_pos, ts[47:3], ts[2:0] | trigger_pos};
+    end
+  end
+
+  // The trigger time loads one cycle after the loop, from the group
+  // registers, because the fire decision comes too late in the loop cycle
+  // to steer 51 enables. Only the register block reads it, many cycles
+  // later. The group timestamp is a multiple of 8, so the sample position
+  // goes into its low bits unadded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_time <= 51'd0;
+    end else if (arm) begin
+      trig_time <= 51'd0;
+    end else if (grp_trig) begin
+      trig_time <= {grp_trig_pos, grp_ts[47:3], grp_trig_pos};
     end
   end
 
