@@ -57,6 +57,9 @@ package tseq_model_pkg;
 
   class tseq_model;
 
+    // N_STATES of the design, read from ID
+    int state_count = STATE_COUNT;
+
     // Configuration registers
     bit [31:0] care      [8];
     bit [31:0] level     [8];
@@ -86,18 +89,13 @@ package tseq_model_pkg;
     bit        trig_stored;
     longint    trig_serial;
 
-    // Capture buffer, indexed from the write pointer cleared at arm
+    // Capture buffer; arm restarts the write pointer at index 0
     bit [287:0] buffer [DEPTH];
     longint     buffer_group [DEPTH];
     longint     written;
     longint     last_group;
     bit [47:0]  last_time;
     bit         last_time_known;
-
-    // Buffer index at arm: 0, or the write pointer kept from prior
-    int         kept_pointer;
-    int         kept_base;
-    int         index_rule;
 
     // Self-test flags
     bit        test_done;
@@ -106,8 +104,6 @@ package tseq_model_pkg;
     bit [12:0] test_fail;
 
     function new();
-      index_rule = -1;
-      kept_pointer = 0;
       for (int lane = 0; lane < 8; lane++)
         for (int entry = 0; entry < 256; entry++) begin
           map_word[lane][entry] = '0;
@@ -146,8 +142,6 @@ package tseq_model_pkg;
       last_group = 0;
       last_time = '0;
       last_time_known = 1;
-      kept_pointer = 0;
-      kept_base = 0;
       test_done = 0;
       test_done_known = 1;
       test_aborted = 0;
@@ -155,7 +149,6 @@ package tseq_model_pkg;
     endfunction
 
     function void arm();
-      kept_base = kept_pointer;
       seq = ACQUIRING;
       current = start;
       dwell = '0;
@@ -185,7 +178,6 @@ package tseq_model_pkg;
       buffer[written % DEPTH] = entry;
       buffer_group[written % DEPTH] = group;
       written++;
-      kept_pointer = (kept_pointer + 1) % DEPTH;
     endfunction
 
     // One valid group at the west pins
@@ -330,28 +322,13 @@ package tseq_model_pkg;
       care_bits[55:48] = '0;
     endfunction
 
-    // Checks a trigger entry field; the first check fixes the rule for the index at arm
-    function bit check_trig_entry(bit [7:0] seen, output string note);
-      bit [7:0] cleared;
-      bit [7:0] kept;
-      note = "";
+    // Trigger entry field; not defined when the trigger's group stored nothing
+    function bit trig_entry_ok(bit [7:0] seen);
       if (!triggered)
         return seen == 0;
       if (!trig_has_entry)
         return 1;
-      cleared = 8'(trig_serial % DEPTH);
-      kept = 8'((kept_base + trig_serial) % DEPTH);
-      if (index_rule == -1) begin
-        if (seen == cleared) begin
-          index_rule = 0;
-          note = "buffer index restarts at 0 on arm";
-        end else if (seen == kept) begin
-          index_rule = 1;
-          note = "buffer index carries over from the previous acquisition";
-        end
-        return index_rule != -1;
-      end
-      return seen == ((index_rule == 0) ? cleared : kept);
+      return seen == 8'(trig_serial % DEPTH);
     endfunction
 
     function bit [63:0] state_register(int s);
@@ -371,7 +348,7 @@ package tseq_model_pkg;
       care_bits = '1;
       if (index == REG_ID) begin
         value[31:0] = ID_VALUE;
-        value[39:32] = 8'(STATE_COUNT);
+        value[39:32] = 8'(state_count);
       end else if (index == REG_COMMAND) begin
         value = '0;
       end else if (index == REG_STATUS) begin
@@ -393,7 +370,7 @@ package tseq_model_pkg;
           value = {level[m], care[m]};
         else
           value[31:0] = edge_mask[m];
-      end else if (index >= REG_STATE && index < REG_STATE + STATE_COUNT) begin
+      end else if (index >= REG_STATE && index < REG_STATE + state_count) begin
         value = state_register(index - REG_STATE);
       end else begin
         return 0;
@@ -404,7 +381,7 @@ package tseq_model_pkg;
     function bit writable(bit [7:0] index);
       return index == REG_START
           || (index >= REG_MATCH && index < REG_MATCH + 16)
-          || (index >= REG_STATE && index < REG_STATE + STATE_COUNT);
+          || (index >= REG_STATE && index < REG_STATE + state_count);
     endfunction
 
     function void write_register(bit [7:0] index, bit [63:0] data);
