@@ -4,6 +4,7 @@
 
 OPENROAD ?= openroad
 LAYOUT_SETTINGS := flow/settings.tcl
+LAYOUT_SDC := constraints/tseq_func.sdc constraints/tseq_shift.sdc
 
 # laypnr runs one stage script; the log keeps its output
 define layout_stage
@@ -28,13 +29,24 @@ $(BUILD)/scan/tseq.odb: flow/scan_swap.tcl $(LAYOUT_SETTINGS) $(BUILD)/pins/tseq
 $(BUILD)/pdn/tseq.odb: flow/pdn.tcl $(LAYOUT_SETTINGS) $(BUILD)/scan/tseq.odb
 	$(layout_stage)
 
-$(BUILD)/global_place/tseq.odb: flow/global_place.tcl $(LAYOUT_SETTINGS) $(BUILD)/pdn/tseq.odb
+$(BUILD)/global_place/tseq.odb: flow/global_place.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(BUILD)/pdn/tseq.odb
 	$(layout_stage)
 
-$(BUILD)/place/tseq.odb: flow/detail_place.tcl $(LAYOUT_SETTINGS) $(BUILD)/global_place/tseq.odb
+$(BUILD)/scan_stitch/tseq.odb: flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(BUILD)/global_place/tseq.odb
+	$(layout_stage)
+	@grep -h '^scan_stitch:' $(@D)/scan_stitch.log
+
+$(BUILD)/detail_place/tseq.odb: flow/detail_place.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(BUILD)/scan_stitch/tseq.odb
 	$(layout_stage)
 
-$(BUILD)/place/summary.rpt: flow/report_place.tcl $(LAYOUT_SETTINGS) $(BUILD)/place/tseq.odb \
+# The placed netlist and DEF come after setup repair
+$(BUILD)/place/tseq.odb: flow/repair_timing.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(BUILD)/detail_place/tseq.odb
+	$(layout_stage)
+
+# Reports before and after setup repair, the first for the RTL's long paths
+$(BUILD)/detail_place/summary.rpt: export REPORT_STAGE := detail_place
+$(BUILD)/place/summary.rpt: export REPORT_STAGE := place
+$(BUILD)/%/summary.rpt: flow/report_place.tcl flow/routing_layers.tcl $(LAYOUT_SETTINGS) $(BUILD)/%/tseq.odb \
 		constraints/tseq_func.sdc constraints/tseq_bist.sdc
 	$(layout_stage)
 	@cat $@
@@ -50,7 +62,7 @@ floorplan: $(BUILD)/pdn/tseq.odb
 
 place: $(BUILD)/place/tseq.odb
 
-place-report: $(BUILD)/place/summary.rpt
+place-report: $(BUILD)/detail_place/summary.rpt $(BUILD)/place/summary.rpt
 
 place-image: $(BUILD)/place/tseq.png
 

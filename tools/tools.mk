@@ -9,3 +9,4 @@ THREADS  ?= 4
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk

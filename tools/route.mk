@@ -1,0 +1,90 @@
+# Layout stages after placement, included by tools/tools.mk. Each stage
+# reads the database of the stage before and writes its own in
+# $(BUILD)/<stage>/, with its log and run time beside it.
+
+KLAYOUT ?= klayout
+ROUTE_SETTINGS := flow/route_settings.tcl $(LAYOUT_SETTINGS)
+MODE_SDCS := constraints/tseq_func.sdc constraints/tseq_shift.sdc constraints/tseq_bist.sdc
+
+# laypnr runs one stage script; the log keeps its output and the time taken
+define route_stage
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(PNR) -threads $(THREADS) -exit $< > $(@D)/$(basename $(notdir $<)).log 2>&1 \
+		|| { tail -20 $(@D)/$(basename $(notdir $<)).log; exit 1; }; \
+	echo "$(basename $(notdir $<)): $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+endef
+
+$(BUILD)/spares/tseq.odb: flow/spares.tcl $(ROUTE_SETTINGS) $(BUILD)/place/tseq.odb
+	$(route_stage)
+	@grep -h '^spares:' $(@D)/spares.log
+
+$(BUILD)/cts/tseq.odb: flow/cts.tcl $(ROUTE_SETTINGS) $(MODE_SDCS) $(BUILD)/spares/tseq.odb
+	$(route_stage)
+	@grep -h -E '^(cts|repair|clock_arrival):' $(@D)/cts.log
+
+$(BUILD)/global_route/tseq.odb: flow/global_route.tcl flow/routing_layers.tcl $(ROUTE_SETTINGS) \
+		$(MODE_SDCS) $(BUILD)/cts/tseq.odb
+	$(route_stage)
+	@grep -h -E '^(decap|global_route|final):' $(@D)/global_route.log
+
+$(BUILD)/detail_route/tseq.odb: flow/detail_route.tcl $(ROUTE_SETTINGS) $(MODE_SDCS) \
+		$(BUILD)/global_route/tseq.odb
+	$(route_stage)
+	@grep -h -E '^(detail_route|final):' $(@D)/detail_route.log
+
+$(BUILD)/final/tseq.odb: flow/final.tcl $(ROUTE_SETTINGS) $(MODE_SDCS) $(BUILD)/detail_route/tseq.odb
+	$(route_stage)
+	@grep -h -E '^final:' $(@D)/final.log
+
+# KLayout streams the final DEF with the cells' layouts, then adds metal and
+# active fill in the top cell
+$(BUILD)/final/tseq_nofill.gds: flow/gds.py $(BUILD)/final/tseq.odb
+	@start=$$(date +%s); \
+	$(KLAYOUT) -b -r flow/gds.py -rd def_file=$(BUILD)/final/tseq.def -rd out=$@ \
+		> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/runtime.txt
+
+$(BUILD)/final/tseq.gds: flow/fill.py $(BUILD)/final/tseq_nofill.gds $(BUILD)/final/tseq.odb
+	@start=$$(date +%s); \
+	$(KLAYOUT) -b -r flow/fill.py -rd in_file=$< -rd def_file=$(BUILD)/final/tseq.def -rd out=$@ \
+		> $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }; \
+	echo "fill: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/runtime.txt
+	@grep -h '^fill:' $(@D)/fill.log
+
+.PHONY: spares cts global-route detail-route final gds check-physical check-physical-cases
+
+spares: $(BUILD)/spares/tseq.odb
+
+cts: $(BUILD)/cts/tseq.odb
+
+global-route: $(BUILD)/global_route/tseq.odb
+
+detail-route: $(BUILD)/detail_route/tseq.odb
+
+final: $(BUILD)/final/tseq.odb
+
+gds: $(BUILD)/final/tseq.gds
+
+# The project's own measurements of the final layout
+check-physical: $(BUILD)/final/tseq.odb
+	tclsh flow/check_physical.tcl $(BUILD)/final/tseq.def $(ROUTE_SETTINGS)
+
+# Each bad input is an edit of the final DEF; the check must fail on the
+# item named in the edit's first line
+PHYSICAL_CASES := $(wildcard tests/cases/physical_*.sed)
+
+check-physical-cases: $(BUILD)/final/tseq.odb
+	@mkdir -p $(BUILD)/check_cases
+	@for edit in $(PHYSICAL_CASES); do \
+		name=$$(basename $$edit .sed); \
+		item=$$(sed -n '1s/^# fails: //p' $$edit); \
+		sed -f $$edit $(BUILD)/final/tseq.def > $(BUILD)/check_cases/$$name.def; \
+		if tclsh flow/check_physical.tcl $(BUILD)/check_cases/$$name.def $(ROUTE_SETTINGS) \
+			> $(BUILD)/check_cases/$$name.log; then \
+			echo "$$name: the check passed a bad input"; exit 1; \
+		fi; \
+		grep -q "^FAIL $$item " $(BUILD)/check_cases/$$name.log \
+			|| { echo "$$name: $$item did not fail"; cat $(BUILD)/check_cases/$$name.log; exit 1; }; \
+		echo "$$name: $$(grep "^FAIL $$item " $(BUILD)/check_cases/$$name.log)"; \
+	done

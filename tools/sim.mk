@@ -1,0 +1,89 @@
+# Netlist simulations in Poppy: scan shift, four-state reset and self-test.
+# The benches and their input scripts are in tests/scan, tests/xcheck and
+# tests/mbist, and the bad inputs in tests/cases/sim_*.
+
+# NETLIST from the command line or the environment, else the final netlist,
+# whatever default the equivalence rules give it
+SIM_NETLIST := $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(BUILD)/final/tseq.v)
+SCAN_CHAINS ?= $(BUILD)/scan/chains.txt
+SIM_DIR     ?= build/sim_v
+SIM_SEED    ?= 1
+SIM_MODELS  ?=
+
+SIM_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_SRAMS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+             $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+# Four states from X with zero-delay cells. The kit's files are libraries,
+# so that the bench is the only top.
+SIM_FLAGS = sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
+	-nospecify -DFUNCTIONAL --seed $(SIM_SEED) $(addprefix -v ,$(SIM_CELLS) $(SIM_SRAMS))
+
+# $(call sim_run,FOLDER,PASS LINE) runs the bench listed in FOLDER/sources.f.
+# It passes only on exit 0 with the bench's pass line in the log.
+define sim_run
+	@start=$$(date +%s%N); \
+	$(SIM) $(SIM_FLAGS) -f $(1)/sources.f > $(1)/sim.log 2>&1; status=$$?; \
+	echo "$$(( ($$(date +%s%N) - start) / 1000000 )) ms" > $(1)/run_time.txt; \
+	grep -v ': warning: ' $(1)/sim.log | tail -n 12; \
+	echo "$(1): exit $$status after $$(cat $(1)/run_time.txt)"; \
+	[ $$status -eq 0 ] && grep -qx '$(2)' $(1)/sim.log
+endef
+
+.PHONY: sim-netlist sim-scan sim-xcheck sim-mbist sim-cases
+
+sim-netlist: sim-scan sim-xcheck sim-mbist
+
+sim-scan:
+	tests/scan/prepare.sh $(SIM_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan
+	$(call sim_run,$(SIM_DIR)/scan,SCAN PASS)
+
+sim-xcheck:
+	tests/xcheck/prepare.sh $(SIM_NETLIST) $(SIM_DIR)/xcheck
+	$(call sim_run,$(SIM_DIR)/xcheck,XCHECK PASS)
+
+sim-mbist:
+	tests/mbist/prepare.sh $(SIM_NETLIST) $(SIM_DIR)/mbist $(SIM_MODELS)
+	$(call sim_run,$(SIM_DIR)/mbist,MBIST PASS)
+
+# Each bad input is an edit of the netlist, named sim_CHECK_*.sed, with the
+# text that the check must report in its first line. A .sram.sed beside it
+# edits a copy of the kit's SRAM model named in its own first line. Every
+# case must fail with that text.
+SIM_CASES    := $(filter-out %.sram.sed,$(wildcard tests/cases/sim_*.sed))
+SIM_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+sim-cases:
+	@failed=0; \
+	for edit in $(SIM_CASES); do \
+		name=$$(basename $$edit .sed); \
+		check=$$(echo $$name | cut -d_ -f2); \
+		expected=$$(sed -n '1s/^# fails: //p' $$edit); \
+		folder=$(SIM_DIR)/cases/$$name; \
+		mkdir -p $$folder; \
+		sed -f $$edit $(SIM_NETLIST) > $$folder/tseq.v || { failed=1; continue; }; \
+		if cmp -s $(SIM_NETLIST) $$folder/tseq.v; then \
+			echo "$$name: the edit leaves $(SIM_NETLIST) unchanged"; failed=1; continue; \
+		fi; \
+		models=; \
+		if [ -f tests/cases/$$name.sram.sed ]; then \
+			model=$$(sed -n '1s/^# model: //p' tests/cases/$$name.sram.sed); \
+			sed -f tests/cases/$$name.sram.sed $(SIM_KIT)/sg13g2_sram/verilog/$$model > $$folder/$$name.v \
+				|| { failed=1; continue; }; \
+			models=$$folder/$$name.v; \
+		fi; \
+		if $(MAKE) -f $(SIM_MAKEFILE) --no-print-directory sim-$$check NETLIST=$$folder/tseq.v SIM_DIR=$$folder \
+				SIM_MODELS="$$models" > $$folder/make.log 2>&1; then \
+			echo "$$name: sim-$$check passed on a bad input"; failed=1; \
+		elif grep -qF -- "$$expected" $$folder/$$check/sim.log; then \
+			echo "$$name: sim-$$check fails as it must ($$(cat $$folder/$$check/run_time.txt))"; \
+			grep -m 3 -e 'ERROR' $$folder/$$check/sim.log | sed 's/^/    /'; \
+		else \
+			echo "$$name: sim-$$check failed without \"$$expected\""; \
+			tail -n 8 $$folder/make.log | sed 's/^/    /'; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
