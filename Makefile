@@ -1,0 +1,32 @@
+# tseq build: synthesis, layout stages, checks and hand-off views.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD    ?= build/tseq
+N_STATES ?= 10
+export BUILD N_STATES
+
+include tools/tools.mk
+
+.PHONY: test function marker eq-place early layout-checks
+
+# What CI runs. The bench group (bench, coverage, mutants) and the marker
+# unit bench need only the sources; the layout checks need the flow through
+# placement, its equivalence with the RTL, the early constraint check and
+# the floorplan check with its bad cases.
+test: function marker layout-checks
+
+function:
+	signoff run signoff/tseq.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+marker:
+	tests/marker/run.sh
+
+layout-checks: eq-place early floorplan-check floorplan-check-cases
+
+eq-place: $(BUILD)/place/tseq.v
+	$(MAKE) eq NETLIST=$(BUILD)/place/tseq.v EQ_DIR=$(BUILD)/eq_place
+
+early: $(BUILD)/place/tseq.def
+	signoff run signoff/tseq.toml --early $(BUILD)/place/tseq.def --out build/signoff/early

@@ -1,0 +1,38 @@
+# Setup repair on the legal placement
+source flow/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/detail_place/$design.odb
+read_sdc $sdc_func
+source $rc_script
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+# Setup repair resizes drivers, so slew is checked again behind it
+estimate_parasitics -placement
+repair_timing -setup
+repair_design -slew_margin $repair_slew_margin
+detailed_placement
+check_placement
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_design_area
+
+file mkdir $build_dir/place
+write_db $build_dir/place/$design.odb
+write_def $build_dir/place/$design.def
+write_verilog $build_dir/place/$design.v

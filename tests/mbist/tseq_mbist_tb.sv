@@ -1,0 +1,227 @@
+// Memory self-test over the ring on a gate netlist with the SRAM models
+
+`timescale 1ns/1ps
+
+// Self-test accesses per macro, counted at its pins
+package tseq_mbist_count;
+  int writes [string];
+  int reads [string];
+endpackage
+
+module tseq_mbist_watch (
+  input logic A_BIST_CLK,
+  input logic A_BIST_EN,
+  input logic A_BIST_MEN,
+  input logic A_BIST_WEN,
+  input logic A_BIST_REN
+);
+
+  string name;
+
+  initial begin
+    name = $sformatf("%m");
+    tseq_mbist_count::writes[name] = 0;
+    tseq_mbist_count::reads[name] = 0;
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1) begin
+      if (A_BIST_WEN === 1'b1)
+        tseq_mbist_count::writes[name]++;
+      else if (A_BIST_REN === 1'b1)
+        tseq_mbist_count::reads[name]++;
+    end
+  end
+
+endmodule
+
+module tseq_mbist_tb;
+
+  localparam realtime CLK_HALF  = 3.5;
+  localparam realtime RING_HALF = 20.0;
+  localparam int      NODE      = 0;
+  localparam int      MACROS    = 13;
+
+  // March C- over 256 words, solid and checkerboard backgrounds
+  localparam int      PASSES    = 2 * 5 * 256;
+
+  localparam bit [7:0] REG_ID      = 8'h00;
+  localparam bit [7:0] REG_COMMAND = 8'h01;
+  localparam bit [7:0] REG_STATUS  = 8'h02;
+  localparam int       DONE        = 1;
+  localparam int       TESTING     = 4;
+
+  logic         clk = 0;
+  logic         ring_clk = 0;
+  logic         rst_n = 0;
+  logic         ring_rst_n = 0;
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_in_valid = 0;
+  logic         ring_in_first = 0;
+  wire  [287:0] cap_data;
+  wire          cap_valid;
+  wire          trig_out;
+  wire  [2:0]   trig_sample;
+  wire  [15:0]  ring_out_data;
+  wire          ring_out_valid;
+  wire          ring_out_first;
+  wire  [15:0]  scan_out;
+
+  tseq dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .smp_data       (256'd0),
+    .smp_valid      (1'b0),
+    .cap_data       (cap_data),
+    .cap_valid      (cap_valid),
+    .cap_ready      (1'b1),
+    .trig_out       (trig_out),
+    .trig_sample    (trig_sample),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  bind RM_IHPSG13_1P_256x64_c2_bm_bist tseq_mbist_watch watch (.*);
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist tseq_mbist_watch watch (.*);
+
+  always #CLK_HALF clk = ~clk;
+
+  initial begin
+    #13.37;
+    forever #RING_HALF ring_clk = ~ring_clk;
+  end
+
+  int errors = 0;
+
+  task automatic report(string message);
+    errors++;
+    if (errors <= 30)
+      $display("[%0.1f ns] ERROR %s", $realtime, message);
+  endtask
+
+  // Ring host: one word a ring cycle, and the node's copy one cycle later
+
+  task automatic ring_access(input bit write, input bit [15:0] address, input bit [63:0] data,
+                             input int words, output bit [63:0] rdata, output logic [15:0] status);
+    int length;
+    length = words + 11;
+    rdata = '0;
+    status = 'x;
+    for (int k = 0; k <= length; k++) begin
+      @(negedge ring_clk);
+      if (k > 0) begin
+        if (!write && k - 1 >= 10 && k - 1 < 10 + words)
+          rdata[16*(k-11) +: 16] = ring_out_data;
+        if (k == length)
+          status = ring_out_data;
+      end
+      ring_in_valid = k < length;
+      ring_in_first = k == 0;
+      if (k == 0)
+        ring_in_data = {4'(NODE), write ? 4'd2 : 4'd1, 5'd0, 3'(words)};
+      else if (k == 1)
+        ring_in_data = address;
+      else if (write && k < words + 2)
+        ring_in_data = data[16*(k-2) +: 16];
+      else
+        ring_in_data = '0;
+    end
+    if ($isunknown(status) || status[2:0] != DONE)
+      report($sformatf("%s of %04h: status word %h", write ? "write" : "read", address, status));
+  endtask
+
+  task automatic read_register(bit [7:0] index, output bit [63:0] value);
+    logic [15:0] status;
+    ring_access(0, {8'h00, index}, '0, 4, value, status);
+  endtask
+
+  function automatic string macro_name(int bit_index);
+    if (bit_index < 8)
+      return $sformatf("map lane %0d", bit_index);
+    if (bit_index < 12)
+      return $sformatf("capture word %0d", bit_index - 8);
+    return "entry macro";
+  endfunction
+
+  initial begin
+    bit [63:0]   value;
+    bit [63:0]   rdata;
+    logic [15:0] status;
+    int          polls;
+    int          counted;
+    realtime     started;
+
+    // Resets
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (3) @(negedge ring_clk);
+    #1.7;
+    rst_n = 1;
+    repeat (12) @(negedge clk);
+
+    read_register(REG_ID, value);
+    if (value[31:0] != 32'h54534551)
+      report($sformatf("ID reads %h", value));
+
+    // Start, then poll STATUS until the sequencer leaves testing
+    started = $realtime;
+    ring_access(1, {8'h00, REG_COMMAND}, 64'h8, 1, rdata, status);
+    polls = 0;
+    do begin
+      repeat (150) @(negedge clk);
+      read_register(REG_STATUS, value);
+      polls++;
+    end while (value[2:0] == TESTING && polls < 100);
+    $display("NOTE self-test ended after about %0d cycles, STATUS %h",
+             int'(($realtime - started) / (2 * CLK_HALF)), value);
+
+    if (value[2:0] != 0)
+      report($sformatf("sequencer in state %0d after the self-test", value[2:0]));
+    if (!value[8])
+      report("self-test done not set");
+    if (value[9])
+      report("self-test aborted set");
+    for (int m = 0; m < MACROS; m++)
+      if (value[16 + m])
+        report($sformatf("self-test fail bit %0d set: %s", m, macro_name(m)));
+    if (value[28:16] != 0)
+      $display("NOTE self-test fail bits %04h", value[28:16]);
+
+    // Every macro saw the whole test at its pins
+    counted = 0;
+    foreach (tseq_mbist_count::writes[name]) begin
+      counted++;
+      if (tseq_mbist_count::writes[name] != PASSES || tseq_mbist_count::reads[name] != PASSES)
+        report($sformatf("%s: %0d self-test writes and %0d reads, expected %0d each",
+                         name, tseq_mbist_count::writes[name], tseq_mbist_count::reads[name], PASSES));
+    end
+    if (counted != MACROS)
+      report($sformatf("%0d macros in the netlist, expected %0d", counted, MACROS));
+    else
+      $display("NOTE %0d macros with %0d self-test writes and reads each", counted, PASSES);
+
+    if (errors == 0) begin
+      $display("MBIST PASS");
+    end else begin
+      $error("self-test check failed with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2.0e6;
+    $fatal(1, "watchdog");
+  end
+
+endmodule
