@@ -140,8 +140,22 @@ module tseq #(
   logic [63:0] bist_din;
 
   // Map lanes
+  // The lanes read while acquiring. The flag comes from the state core in
+  // the east spine and is registered once before it fans out to all eight
+  // lanes and the composition; arm and stop act on the sample stream
+  // within a window of cycles anyway.
+  logic acq_read;
   logic lane_ren;
-  assign lane_ren = in_valid & acq;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      acq_read <= 1'b0;
+    end else begin
+      acq_read <= acq;
+    end
+  end
+
+  assign lane_ren = in_valid & acq_read;
 
   for (genvar i = 0; i < 8; i++) begin : g_lane
     tseq_map_lane #(.LANE(i)) u_lane (

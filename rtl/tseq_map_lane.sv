@@ -42,7 +42,9 @@ module tseq_map_lane #(
   assign men = ev_ren | port_sel;
   assign wen = port_sel & map_we;
   assign ren = ev_ren | (port_sel & ~map_we);
-  assign addr = ev_ren ? ev_code : map_addr;
+  // Map accesses come only while idle, so the address follows the event
+  // code unless one is up, and the late acquisition flag stays off the mux
+  assign addr = port_sel ? map_addr : ev_code;
 
   logic [63:0] sram_q;
 
