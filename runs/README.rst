@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something, with its commit. Setup slack is at the
+slow corner in func (bist where it differs), hold is not judged before the
+clock tree, overflow is the global-route estimate in tracks, and area is the
+standard-cell area without the macros. Records: synthesis-size.rst and
+placement-timing.rst.
+
+=====  ========  ===============  =========  =========  ====  =========  ===  ===========
+Run    Commit    Stage reached    WNS        TNS        Hold  Overflow   DRC  Area
+=====  ========  ===============  =========  =========  ====  =========  ===  ===========
+S1     \-        synthesis, 16    \-         \-         \-    \-         \-   800,281 um2
+                 states
+S5     \-        synthesis, 10    \-         \-         \-    \-         \-   602,377 um2
+                 states
+S6     b032d6d   synthesis        \-         \-         \-    \-         \-   597,974 um2
+P1     b032d6d   placement, no    -1.604 ns  -65.1 ns   \-    29,147     \-   777,425 um2
+                 repair
+P2     9eca0eb   placement, no    -0.804 ns  -1.8 ns    \-    18,102     \-   774,342 um2
+                 repair
+P3     0694453   placement        +0.523 ns  0          \-    11,055     \-   811,354 um2
+P4     095b3f3   placement        +0.406 ns  0          \-    10,338     \-   807,637 um2
+F1     095b3f3   bench,           \-         \-         \-    \-         \-   \-
+                 coverage,
+                 mutants
+N1     095b3f3   netlist          \-         \-         \-    \-         \-   \-
+                 simulations
+=====  ========  ===============  =========  =========  ====  =========  ===  ===========
+
+S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
+without its prefix table change (synthesis-size.rst). F1 is ``signoff run
+--only lock,design,bench,coverage,mutants``: 12 bench runs pass, 96.9% of
+lines and 95.7% of branches, 27 of 30 mutants and 18 of 20 control mutants
+caught. N1 is ``make sim-netlist`` on the placed and stitched netlist: the 16
+chains (11 of 422 and 5 of 423 flops) flush, no control output is unknown
+after reset, and the self-test passes on all 13 macros; each check fails on
+its bad input in ``make sim-cases``.
