@@ -25,6 +25,9 @@ marker:
 
 layout-checks: eq-place early floorplan-check floorplan-check-cases
 
+# The placement stage writes its netlist and DEF beside the database
+$(BUILD)/place/tseq.v $(BUILD)/place/tseq.def: $(BUILD)/place/tseq.odb ;
+
 eq-place: $(BUILD)/place/tseq.v
 	$(MAKE) eq NETLIST=$(BUILD)/place/tseq.v EQ_DIR=$(BUILD)/eq_place
 
