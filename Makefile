@@ -9,12 +9,12 @@ export BUILD N_STATES
 
 include tools/tools.mk
 
-.PHONY: test function marker eq-place early layout-checks
+.PHONY: test function marker eq-place early layout-checks sim-placed
 
 # What CI runs. The bench group (bench, coverage, mutants) and the marker
 # unit bench need only the sources; the layout checks need the flow through
-# placement, its equivalence with the RTL, the early constraint check and
-# the floorplan check with its bad cases.
+# placement, its equivalence with the RTL, the early constraint check, the
+# floorplan check and the netlist simulations, each with its bad cases.
 test: function marker layout-checks
 
 function:
@@ -23,13 +23,19 @@ function:
 marker:
 	tests/marker/run.sh
 
-layout-checks: eq-place early floorplan-check floorplan-check-cases
+layout-checks: eq-place early floorplan-check floorplan-check-cases sim-placed
 
 # The placement stage writes its netlist and DEF beside the database
 $(BUILD)/place/tseq.v $(BUILD)/place/tseq.def: $(BUILD)/place/tseq.odb ;
 
 eq-place: $(BUILD)/place/tseq.v
 	$(MAKE) eq NETLIST=$(BUILD)/place/tseq.v EQ_DIR=$(BUILD)/eq_place
+
+# Scan shift, four-state and self-test simulations of the placed netlist,
+# and their bad cases
+sim-placed: $(BUILD)/place/tseq.v
+	$(MAKE) sim-netlist sim-cases NETLIST=$(BUILD)/place/tseq.v \
+		SCAN_CHAINS=$(BUILD)/scan/chains.txt SIM_DIR=$(BUILD)/sim
 
 early: $(BUILD)/place/tseq.def
 	signoff run signoff/tseq.toml --early $(BUILD)/place/tseq.def --out build/signoff/early
