@@ -553,7 +553,7 @@ while {[llength $level] > $scan_enable_fanout} {
     set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
     set buffer [new_inst $scan_enable_buffer scan_enable_${depth}_$count $x $y]
-    set net [odb::dbNet_create $block scan_enable_${depth}_$count]
+    set net [odb::dbNet_create $block scan_enable_net_${depth}_$count]
     [$buffer findITerm X] connect $net
     foreach point $group {
       [lindex $point 0] connect $net
