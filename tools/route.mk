@@ -47,7 +47,7 @@ $(BUILD)/final/tseq_nofill.gds: flow/gds.py $(BUILD)/final/tseq.odb
 
 $(BUILD)/final/tseq.gds: flow/fill.py $(BUILD)/final/tseq_nofill.gds $(BUILD)/final/tseq.odb
 	@start=$$(date +%s); \
-	$(KLAYOUT) -b -r flow/fill.py -rd in_file=$< -rd def_file=$(BUILD)/final/tseq.def -rd out=$@ \
+	$(KLAYOUT) -b -r flow/fill.py -rd in_file=$(BUILD)/final/tseq_nofill.gds -rd def_file=$(BUILD)/final/tseq.def -rd out=$@ \
 		> $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }; \
 	echo "fill: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/runtime.txt
 	@grep -h '^fill:' $(@D)/fill.log

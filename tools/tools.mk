@@ -9,4 +9,6 @@ THREADS  ?= 4
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/route.mk
 include tools/sim.mk
+include tools/views.mk
