@@ -1,5 +1,7 @@
 include = "signoff/tseq.limits.toml"
 design = "design.json"
+# About 130,000 instances with fill cells: the tools get twice their time
+patience = 2
 
 [vars]
 final = "build/tseq/final"
@@ -72,3 +74,8 @@ reason = "the 16 chains, their test-mode gates and the lockup latch are added af
 [power]
 from_ns = "acquisition_start_ns"
 to_ns = "acquisition_end_ns"
+
+# The kit's extra rules run on one core for over an hour at this size; a
+# release run leaves them out as well
+[decks]
+extra_rules = false

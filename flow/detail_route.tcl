@@ -1,0 +1,70 @@
+# Detailed route
+source flow/route_settings.tcl
+set ::clock_tree_built 1
+load_stage global_route
+set out_dir $build_dir/detail_route
+file mkdir $out_dir
+
+proc route_nets {} {
+  detailed_route -output_drc $::out_dir/drc.rpt -droute_time_limit $::drt_time_limit \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] -top_routing_layer $::top_signal_layer \
+    -verbose 1
+}
+route_nets
+
+# Markers left by the router
+proc markers_in {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "*violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+set markers [markers_in $out_dir/drc.rpt]
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+puts "detail_route: $markers router markers, $antennas antenna violations"
+
+# Timing on extracted wires. The constraints are read again once the
+# parasitics are in, since the port budgets follow the routed tree.
+proc extract {tag} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::out_dir/$::design.spef
+  read_spef $::out_dir/$::design.spef
+  read_modes
+  report_scenes $tag
+}
+extract routed
+
+# Repair on the extracted wires where timing misses, then an incremental
+# route of the nets that changed
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {[worst_over_scenes max] >= 0 && [worst_over_scenes min] >= 0} {
+    break
+  }
+  global_route -start_incremental
+  sram_hold_uncertainty
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_size_down
+  detailed_placement
+  check_placement
+  global_connect
+  global_route -end_incremental
+  route_nets
+  extract eco$round
+}
+set markers [markers_in $out_dir/drc.rpt]
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+puts "detail_route: $markers router markers, $antennas antenna violations after repair"
+report_scenes final
+foreach scene $scenes {
+  report_checks -path_delay max -scene $scene -group_path_count 20 -format end > $out_dir/$scene.setup.rpt
+  report_checks -path_delay min -scene $scene -group_path_count 20 -format end > $out_dir/$scene.hold.rpt
+}
+
+save_stage detail_route

@@ -1,0 +1,275 @@
+# Settings of the stages after placement, by stage
+source flow/settings.tcl
+
+# Corners
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set sdc_shift constraints/tseq_shift.sdc
+set rcx_rules $platform_dir/rcx_patterns.rules
+set modes [list func $sdc_func shift $sdc_shift bist $sdc_bist]
+set scenes {func_slow func_fast shift_slow shift_fast bist_slow bist_fast}
+
+# Spares
+# Each group holds one of every cell that a metal fix is likely to need. The
+# flop takes its clock from clk and is left free of dont_touch, since the
+# tree builder has to move its clock pin onto a leaf net.
+set spare_flop sg13g2_sdfrbp_1
+set spare_gates {sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1}
+set spare_tie sg13g2_tielo
+set spare_clock clk
+set spare_prefix spare
+# Groups stand at the centroid of the cells in each tile of this pitch; any
+# cell left farther than the reach gets a group of its own. The reach keeps
+# 10 um in hand for legalization.
+set spare_pitch 200.0
+set spare_reach 150.0
+set spare_reach_plan 140.0
+
+# Clock tree
+# The kit's fanout limit of 8 binds clock nets too.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.15
+# SRAM clocks are shifted to share the slack between the SRAM's inputs
+# and its read, within these bounds; shifts under the least are left out.
+# Delay cells make a clock later, from the slowest down.
+set sram_clock_early_max 0.40
+set sram_clock_late_max 0.80
+set sram_clock_shift_min 0.10
+set sram_clock_buffer sg13g2_buf_4
+set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+# Hold into the SRAMs needs extra margin at sign-off; it is given as
+# uncertainty on their clock pins alone, so the registers pay none.
+set sram_hold_margin 0.10
+set hold_margin 0.02
+set setup_margin 0.05
+
+# Decap
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.06
+set decap_tile 50.0
+
+# Global route
+set grt_congestion_iterations 100
+# The routing stage counts the full tracks of every signal layer. The
+# placement estimate keeps pin-access reserves on Metal2 and Metal3, and with
+# them the channels read about 12,000 tracks over; with the full tracks the
+# global route is within about 100 tracks and the detailed router closes with no
+# marker, so the reserves only hid room that the router uses.
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# Residual overflow, in tracks summed over gcell edges, that the detailed
+# router is left to clear; it must then end with no marker
+set route_overflow_limit 250
+
+# Antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 15
+
+# Detailed route
+set drt_time_limit 5400
+# Rounds of repair and incremental route on extracted wires
+set eco_rounds 2
+set via_in_pin_bottom Metal1
+set via_in_pin_top Metal1
+
+# Fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set klayout_tech $platform_dir/sg13g2.lyt
+set cell_gds [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach master $macro_masters {
+  lappend cell_gds $sram_dir/gds/$master.gds
+}
+
+# Physical checks
+set check_utilization_max 0.50
+set check_decap_share 0.05
+set check_decap_window 100.0
+set check_decap_window_share 0.03
+set check_spare_share {0.007 0.015}
+
+# Load a saved stage with both corners and every mode
+proc load_stage {stage} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib [concat $::slow_libs $::fast_libs] {
+    read_liberty $lib
+  }
+  read_db $::build_dir/$stage/$::design.odb
+  read_modes
+  foreach {mode sdc} $::modes {
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+  }
+  source $::rc_script
+  set_routing_layers -signal $::signal_layers
+  set_dont_use $::dont_use
+}
+
+# Constraints of every mode; read again once the trees stand, since the
+# port budgets count from the mean clock arrival
+proc read_modes {} {
+  foreach {mode sdc} $::modes {
+    read_sdc -mode $mode $sdc
+  }
+}
+
+# Late arrival of a rising clock edge at a pin, in ns
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising clock edge at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# Worst setup slack into an SRAM's inputs and out of its read, in ns
+proc sram_slacks {macro scene} {
+  set name [$macro getName]
+  set inputs {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![$iterm isClocked]} {
+      lappend inputs [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  set worst_in 1e9
+  foreach pin $inputs {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst_in} {
+      set worst_in $slack
+    }
+  }
+  set read [find_timing_paths -from [get_pins $name/A_CLK] -scene $scene -group_path_count 1 -endpoint_path_count 1]
+  return [list $worst_in [get_property $read slack]]
+}
+
+# SRAM clocks: each SRAM's clock is moved so that its inputs and its read
+# keep about the same slack. An earlier clock comes from a net higher up
+# its branch that can take one more load, a later one from a delay cell in
+# front of its clock pins; both stand beside the pins.
+proc balance_sram_clocks {scene tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slacks {}
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+      lappend slacks $macro {*}[sram_slacks $macro $scene]
+    }
+  }
+  foreach {macro in_slack out_slack} $slacks {
+    set name [$macro getName]
+    set shift [expr {max(-$::sram_clock_early_max, min($::sram_clock_late_max, ($out_slack - $in_slack) / 2.0))}]
+    if {abs($shift) < $::sram_clock_shift_min} {
+      continue
+    }
+    set before [clock_arrival [get_pins $name/A_CLK] $scene]
+    set leaf [[$macro findITerm A_CLK] getNet]
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getInst] eq $macro} {
+        lappend sinks $name/[[$iterm getMTerm] getName]
+      }
+    }
+    lassign [[$macro findITerm A_CLK] getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+    if {$shift < 0} {
+      set chosen NULL
+      set net $leaf
+      while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq "NULL"} {
+          break
+        }
+        set input NULL
+        foreach iterm [[$driver getInst] getITerms] {
+          if {[$iterm isInputSignal]} {
+            set input $iterm
+          }
+        }
+        if {$input eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+        set upper [clock_arrival [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] $scene]
+        if {[llength [$net getITerms]] <= $::cts_cluster_size} {
+          set chosen $net
+        }
+        if {$upper <= $before + $shift - 0.15} {
+          break
+        }
+      }
+      if {$chosen eq "NULL"} {
+        puts "$tag: $name keeps its clock, no branch above it has room"
+        continue
+      }
+      foreach pin $sinks {
+        set iterm [$block findITerm $pin]
+        $iterm disconnect
+        $iterm connect $chosen
+      }
+      set_dont_touch [insert_buffer -buffer_cell $::sram_clock_buffer -load_pins $sinks \
+        -location $location -buffer_name sram_clock -net_name sram_clock]
+    } else {
+      set delay [insert_buffer -buffer_cell [lindex $::sram_delay_cells 0] -load_pins $sinks \
+        -location $location -buffer_name sram_delay -net_name sram_delay]
+      set inst [$block findInst [get_full_name $delay]]
+      foreach cell $::sram_delay_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        if {[clock_arrival [get_pins $name/A_CLK] $scene] - $before <= $shift + 0.05} {
+          break
+        }
+      }
+      set_dont_touch $delay
+    }
+    puts [format "%s: %s inputs %.3f ns, read %.3f ns: clock %+.3f ns" $tag $name $in_slack $out_slack \
+      [expr {[clock_arrival [get_pins $name/A_CLK] $scene] - $before}]]
+  }
+}
+
+# Hold into the SRAMs needs more than the registers' margin at sign-off,
+# so their clock pins alone carry extra hold uncertainty during repair.
+proc sram_hold_uncertainty {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/A_CLK]
+    }
+  }
+  foreach {mode sdc} $::modes {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $pins
+  }
+}
+
+proc worst_over_scenes {side} {
+  set worst 1e9
+  foreach scene $::scenes {
+    set worst [expr {min($worst, [worst_slack -$side -scene $scene])}]
+  }
+  return $worst
+}
+
+proc report_scenes {tag} {
+  foreach scene $::scenes {
+    puts [format "%s: %-10s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" $tag $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+}
+
+proc save_stage {stage} {
+  file mkdir $::build_dir/$stage
+  write_db $::build_dir/$stage/$::design.odb
+  write_def $::build_dir/$stage/$::design.def
+}
