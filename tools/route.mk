@@ -68,7 +68,7 @@ gds: $(BUILD)/final/tseq.gds
 
 # The project's own measurements of the final layout
 check-physical: $(BUILD)/final/tseq.odb
-	tclsh flow/check_physical.tcl $(BUILD)/final/tseq.def $(ROUTE_SETTINGS)
+	tclsh flow/check_physical.tcl $(BUILD)/final/tseq.def flow/route_settings.tcl
 
 # Each bad input is an edit of the final DEF; the check must fail on the
 # item named in the edit's first line
@@ -80,7 +80,7 @@ check-physical-cases: $(BUILD)/final/tseq.odb
 		name=$$(basename $$edit .sed); \
 		item=$$(sed -n '1s/^# fails: //p' $$edit); \
 		sed -f $$edit $(BUILD)/final/tseq.def > $(BUILD)/check_cases/$$name.def; \
-		if tclsh flow/check_physical.tcl $(BUILD)/check_cases/$$name.def $(ROUTE_SETTINGS) \
+		if tclsh flow/check_physical.tcl $(BUILD)/check_cases/$$name.def flow/route_settings.tcl \
 			> $(BUILD)/check_cases/$$name.log; then \
 			echo "$$name: the check passed a bad input"; exit 1; \
 		fi; \
