@@ -270,6 +270,18 @@ synchronizer's first stage.
 Clock gates are ``sg13g2_slgcp_1``, whose test enable takes ``scan_en``, so
 every gated register shifts.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 095b3f3. The first layout runs called for three
+changes after the first full RTL, each on the evidence of a timing report:
+the trigger time loads one cycle after the loop, the matcher read-back is
+registered in each slice, and the acquisition flag is registered once and
+kept off the map address multiplexers (runs/placement-timing.rst). No later
+run, review or test has asked for another. A change from here on is an ECO:
+the frozen RTL and scripts stay as they are, and the change is a scripted
+stage on the routed database with its own sign-off configuration.
+
 Hand-off
 --------
 

@@ -82,10 +82,13 @@ foreach master $macro_masters {
   lappend cell_gds $sram_dir/gds/$master.gds
 }
 
-# Physical checks
-set check_utilization_max 0.50
+# Physical checks of the final layout. Utilization is the plan's 46% of
+# the core less the macros, within three points. A window of 100 um counts
+# as logic when a tenth of it holds standard cells.
+set check_utilization_band {43.0 49.0}
 set check_decap_share 0.05
 set check_decap_window 100.0
+set check_decap_window_logic 0.10
 set check_decap_window_share 0.03
 set check_spare_share {0.007 0.015}
 

@@ -4,29 +4,23 @@ Runs
 Each run that decided something, with its commit. Setup slack is at the
 slow corner in func (bist where it differs), hold is not judged before the
 clock tree, overflow is the global-route estimate in tracks, and area is the
-standard-cell area without the macros. Records: synthesis-size.rst and
-placement-timing.rst.
+standard-cell area without the macros. Records: synthesis-size.rst,
+placement-timing.rst and first-signoff.rst.
 
-=====  ========  ===============  =========  =========  ====  =========  ===  ===========
-Run    Commit    Stage reached    WNS        TNS        Hold  Overflow   DRC  Area
-=====  ========  ===============  =========  =========  ====  =========  ===  ===========
-S1     \-        synthesis, 16    \-         \-         \-    \-         \-   800,281 um2
-                 states
-S5     \-        synthesis, 10    \-         \-         \-    \-         \-   602,377 um2
-                 states
-S6     b032d6d   synthesis        \-         \-         \-    \-         \-   597,974 um2
-P1     b032d6d   placement, no    -1.604 ns  -65.1 ns   \-    29,147     \-   777,425 um2
-                 repair
-P2     9eca0eb   placement, no    -0.804 ns  -1.8 ns    \-    18,102     \-   774,342 um2
-                 repair
-P3     0694453   placement        +0.523 ns  0          \-    11,055     \-   811,354 um2
-P4     095b3f3   placement        +0.406 ns  0          \-    10,338     \-   807,637 um2
-F1     095b3f3   bench,           \-         \-         \-    \-         \-   \-
-                 coverage,
-                 mutants
-N1     095b3f3   netlist          \-         \-         \-    \-         \-   \-
-                 simulations
-=====  ========  ===============  =========  =========  ====  =========  ===  ===========
+===  =======  ==========================  =========  ========  =========  ========  ===  ===========
+Run  Commit   Stage reached               WNS        TNS       Hold       Overflow  DRC  Area
+===  =======  ==========================  =========  ========  =========  ========  ===  ===========
+S1   \-       synthesis, 16 states        \-         \-        \-         \-        \-   800,281 um2
+S5   \-       synthesis, 10 states        \-         \-        \-         \-        \-   602,377 um2
+S6   b032d6d  synthesis                   \-         \-        \-         \-        \-   597,974 um2
+P1   b032d6d  placement, no repair        -1.604 ns  -65.1 ns  \-         29,147    \-   777,425 um2
+P2   9eca0eb  placement, no repair        -0.804 ns  -1.8 ns   \-         18,102    \-   774,342 um2
+P3   0694453  placement                   +0.523 ns  0         \-         11,055    \-   811,354 um2
+P4   095b3f3  placement                   +0.406 ns  0         \-         10,338    \-   807,637 um2
+W1   6c63317  whole sign-off, filled GDS  -0.465 ns  -7.5 ns   +0.059 ns  129       0    909,350 um2
+F1   095b3f3  bench, coverage, mutants    \-         \-        \-         \-        \-   \-
+N1   095b3f3  netlist simulations         \-         \-        \-         \-        \-   \-
+===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
 without its prefix table change (synthesis-size.rst). F1 is ``signoff run
