@@ -101,8 +101,8 @@ The figures will be recorded with --record once the misses are mended.
 
 Own measurements (flow/check_physical.tcl on the final DEF): utilization
 51.0% against the plan's 46% (the band 43 to 49%), because the clock tree,
-hold and setup repair, ties and spares added 22% to the synthesized area
-where the floorplan expected 15%; decap 6.15% of the cell area and at least
+hold and setup repair, ties and spares added 28.5% to the synthesized area
+with its scan flops (707,614 um2) where the floorplan expected 15%; decap 6.15% of the cell area and at least
 3.03% in every 100 um window of logic; spares 0.95% of the instances, but
 one cell at the north edge is 163 um from its nearest group. Each check
 fails on its bad case in tests/cases/physical_*.
