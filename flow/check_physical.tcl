@@ -110,7 +110,7 @@ report utilization [expr {$utilization >= $low && $utilization <= $high}] \
 # Decap overall and in every window of logic
 set share [expr {100.0 * $decap_area / $logic_area}]
 report decap_share [expr {$share >= 100.0 * $check_decap_share}] [format "%.2f%% of cell area" $share] \
-  ">= [expr {100.0 * $check_decap_share}]%"
+  [format ">= %.1f%%" [expr {100.0 * $check_decap_share}]]
 set window $check_decap_window
 set window_logic [dict create]
 set window_decap [dict create]
@@ -139,7 +139,7 @@ dict for {key logic} $window_logic {
 }
 report decap_window [expr {$least >= 100.0 * $check_decap_window_share}] \
   [format "%.2f%% least over %d windows of %.0f um, at %s um" $least $counted $window $least_at] \
-  ">= [expr {100.0 * $check_decap_window_share}]%"
+  [format ">= %.1f%%" [expr {100.0 * $check_decap_window_share}]]
 
 # Spare groups: their share of the instances, and the farthest cell
 set group_count [dict size $groups]
@@ -147,7 +147,7 @@ set spare_share [expr {100.0 * $spare_cells / $instances}]
 lassign $check_spare_share low high
 report spare_share [expr {$spare_share >= 100.0 * $low && $spare_share <= 100.0 * $high}] \
   [format "%.2f%% (%d cells in %d groups of %d instances)" $spare_share $spare_cells $group_count $instances] \
-  "[expr {100.0 * $low}] to [expr {100.0 * $high}]%"
+  [format "%.1f to %.1f%%" [expr {100.0 * $low}] [expr {100.0 * $high}]]
 set centres {}
 dict for {group points} $groups {
   set sum_x 0.0

@@ -39,16 +39,16 @@ proc mean_latency {clock scene} {
 }
 set core_latency [mean_latency clk func_slow]
 set ring_net [[$block findBTerm ring_clk] getNet]
-foreach cell $sram_delay_cells {
+foreach cell $delay_cells {
   set gap [expr {$core_latency - [mean_latency ring_clk func_slow]}]
-  if {$gap < $sram_clock_shift_min} {
+  if {$gap < $clock_shift_min} {
     break
   }
   set delay [insert_buffer -buffer_cell $cell -net [$ring_net getName] \
     -buffer_name ring_clk_delay -net_name ring_clk_delay]
   estimate_parasitics -placement
-  if {$core_latency - [mean_latency ring_clk func_slow] < -$sram_clock_shift_min} {
-    [$block findInst [get_full_name $delay]] swapMaster [[ord::get_db] findMaster [lindex $sram_delay_cells end]]
+  if {$core_latency - [mean_latency ring_clk func_slow] < -$clock_shift_min} {
+    [$block findInst [get_full_name $delay]] swapMaster [[ord::get_db] findMaster [lindex $delay_cells end]]
     estimate_parasitics -placement
   }
   set_dont_touch $delay

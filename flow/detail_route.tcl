@@ -45,7 +45,8 @@ extract routed
 # Repair on the extracted wires where timing misses, then an incremental
 # route of the nets that changed
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {[worst_over_scenes max] >= 0 && [worst_over_scenes min] >= 0} {
+  set before [list [worst_over_scenes max] [worst_over_scenes min]]
+  if {[lindex $before 0] >= 0 && [lindex $before 1] >= 0} {
     break
   }
   global_route -start_incremental
@@ -57,7 +58,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
   route_nets
   extract eco$round
+  if {[worst_over_scenes max] <= [lindex $before 0] && [worst_over_scenes min] <= [lindex $before 1]} {
+    break
+  }
 }
+# SRAM reads that still miss take back some of their clock delay
+global_route -start_incremental
+if {[ease_sram_delays func_slow detail_route] > 0} {
+  detailed_placement
+  global_route -end_incremental
+  route_nets
+  extract eased
+} else {
+  global_route -end_incremental
+}
+
 set markers [markers_in $out_dir/drc.rpt]
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "detail_route: $markers router markers, $antennas antenna violations after repair"

@@ -1,4 +1,4 @@
-# Decap, global route, timing repair on the routes and antenna repair
+# Global route, timing repair on the routes, decap and antenna repair
 source flow/route_settings.tcl
 set ::clock_tree_built 1
 load_stage cts
@@ -10,118 +10,171 @@ set out_dir $build_dir/global_route
 file mkdir $out_dir
 
 # Decap
-# Each tile gets decap cells for its share of the tile's logic area, laid
-# into the free stretches of its rows one row after the other, so that
-# every window of logic has some and no row fills up.
+# Decap cells go into the free stretches of the rows, one row after the
+# other so that no row fills up: first a share of each 50 um tile's logic
+# area, then what each 100 um window of four tiles still lacks from the
+# room left in it. They are laid before the global route, while the
+# channels still have room, and topped up once timing is repaired.
 set row_height_dbu [expr {round($row_height * $dbu)}]
-set rows [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend rows [expr {([$box yMin] - [$core yMin]) / $row_height_dbu}] \
-    [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient]]
-}
-set taken [dict create]
-set tile_logic [dict create]
 set tile [expr {round($decap_tile * $dbu)}]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set halo [expr {round($macro_halo * $dbu)}]
-    set first [expr {max(0, ([$box yMin] - $halo - [$core yMin]) / $row_height_dbu)}]
-    set last [expr {([$box yMax] + $halo - [$core yMin] - 1) / $row_height_dbu}]
-    for {set index $first} {$index <= $last} {incr index} {
-      dict lappend taken $index [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
-    }
-    continue
-  }
-  dict lappend taken [expr {([$box yMin] - [$core yMin]) / $row_height_dbu}] [list [$box xMin] [$box xMax]]
-  if {![string match *decap* [$master getName]] && ![string match *fill* [$master getName]]} {
-    set key [list [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $tile}] \
-      [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $tile}]]
-    dict incr tile_logic $key [expr {[$box dx] * [$box dy]}]
-  }
-}
-
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    continue
-  }
-  set box [$blockage getBBox]
-  set first [expr {max(0, ([$box yMin] - [$core yMin]) / $row_height_dbu)}]
-  set last [expr {([$box yMax] - [$core yMin] - 1) / $row_height_dbu}]
-  for {set index $first} {$index <= $last} {incr index} {
-    dict lappend taken $index [list [$box xMin] [$box xMax]]
-  }
-}
-
-# Free stretches of each row, cut at the tile edges. Rows may be split
-# where macros stand.
 set site_dbu [expr {round($site_width * $dbu)}]
-set gaps [dict create]
-dict for {index segments} $rows {
-  set spans [expr {[dict exists $taken $index] ? [lsort -integer -index 0 [dict get $taken $index]] : {}}]
-  foreach segment $segments {
-    lassign $segment row_lx row_ux row_y orient
-    set cursor $row_lx
-    foreach span [concat $spans [list [list $row_ux $row_ux]]] {
-      lassign $span lx ux
-      set start $cursor
-      while {$start < min($lx, $row_ux)} {
-        set edge [expr {([$core xMin] + (($start - [$core xMin]) / $tile + 1) * $tile)}]
-        set end [expr {min($lx, $edge, $row_ux)}]
-        set key [list [expr {($start - [$core xMin]) / $tile}] [expr {($row_y - [$core yMin]) / $tile}]]
-        dict lappend gaps $key [list $row_y $orient $start $end]
-        set start $end
-      }
-      set cursor [expr {max($cursor, $ux)}]
-    }
-  }
-}
-
 set decap_masters [lmap name $decap_cells {$db findMaster $name}]
 set decap_count 0
-set decap_area 0
-set short_tiles 0
-dict for {key logic} $tile_logic {
-  set need [expr {$decap_share * $logic}]
-  set stretches [expr {[dict exists $gaps $key] ? [dict get $gaps $key] : {}}]
-  set placed_area 0
-  while {$placed_area < $need && [llength $stretches]} {
+
+proc tile_of {x y} {
+  list [expr {($x - [$::core xMin]) / $::tile}] [expr {($y - [$::core yMin]) / $::tile}]
+}
+
+proc take {lx ly ux uy} {
+  set first [expr {max(0, ($ly - [$::core yMin]) / $::row_height_dbu)}]
+  set last [expr {($uy - [$::core yMin] - 1) / $::row_height_dbu}]
+  for {set index $first} {$index <= $last} {incr index} {
+    dict lappend ::taken $index [list $lx $ux]
+  }
+}
+
+# Lays decap cells into the stretches of the given tiles until need (dbu2)
+# is met; returns the area placed
+proc lay_decap {keys need} {
+  set stretches {}
+  foreach key $keys {
+    if {[dict exists $::gaps $key]} {
+      foreach stretch [dict get $::gaps $key] {
+        lappend stretches $key $stretch
+      }
+      dict set ::gaps $key {}
+    }
+  }
+  set placed 0
+  while {$placed < $need && [llength $stretches]} {
     set left {}
-    foreach stretch $stretches {
-      if {$placed_area >= $need} {
-        lappend left $stretch
+    foreach {key stretch} $stretches {
+      lassign $stretch row_y orient start end
+      if {$placed >= $need} {
+        lappend left $key $stretch
         continue
       }
-      lassign $stretch row_y orient start end
-      set start [expr {[$core xMin] + ($start - [$core xMin] + $site_dbu - 1) / $site_dbu * $site_dbu}]
-      foreach master $decap_masters {
+      set start [expr {[$::core xMin] + ($start - [$::core xMin] + $::site_dbu - 1) / $::site_dbu * $::site_dbu}]
+      foreach master $::decap_masters {
         if {$end - $start >= [$master getWidth]} {
-          set inst [odb::dbInst_create $block $master decap_$decap_count]
+          set inst [odb::dbInst_create [ord::get_db_block] $master decap_$::decap_count]
           $inst setOrient $orient
           $inst setLocation $start $row_y
           $inst setPlacementStatus PLACED
-          incr decap_count
-          set area [expr {[$master getWidth] * [$master getHeight]}]
-          incr placed_area $area
-          incr decap_area $area
-          lappend left [list $row_y $orient [expr {$start + [$master getWidth]}] $end]
+          incr ::decap_count
+          incr placed [expr {[$master getWidth] * [$master getHeight]}]
+          lappend left $key [list $row_y $orient [expr {$start + [$master getWidth]}] $end]
           break
         }
       }
     }
     set stretches $left
   }
-  if {$placed_area < $need} {
-    incr short_tiles
+  foreach {key stretch} $stretches {
+    dict lappend ::gaps $key $stretch
   }
+  return $placed
 }
-global_connect
-set logic_total [tcl::mathop::+ {*}[dict values $tile_logic]]
-puts [format "decap: %d cells, %.0f um2, %.2f%% of %.0f um2 of logic; %d tiles short of room" \
-  $decap_count [expr {double($decap_area) / $dbu / $dbu}] [expr {100.0 * $decap_area / $logic_total}] \
-  [expr {double($logic_total) / $dbu / $dbu}] $short_tiles]
+
+proc add_decap {} {
+  set block [ord::get_db_block]
+  set core $::core
+
+  # Taken stretches of each row: cells, macros with their halos and hard
+  # blockages; logic and decap area by tile
+  set ::taken [dict create]
+  set tile_logic [dict create]
+  set tile_decap [dict create]
+  set halo [expr {round($::macro_halo * $::dbu)}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      take [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+      continue
+    }
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set key [tile_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[lsearch -exact $::decap_cells $name] >= 0} {
+      dict incr tile_decap $key [expr {[$box dx] * [$box dy]}]
+    } elseif {[lsearch -exact $::filler_cells $name] < 0} {
+      dict incr tile_logic $key [expr {[$box dx] * [$box dy]}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+
+  # Free stretches of each row segment, cut at the tile edges
+  set ::gaps [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set index [expr {([$box yMin] - [$core yMin]) / $::row_height_dbu}]
+    set spans [expr {[dict exists $::taken $index] ? [lsort -integer -index 0 [dict get $::taken $index]] : {}}]
+    set cursor [$box xMin]
+    foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
+      lassign $span lx ux
+      set start $cursor
+      while {$start < min($lx, [$box xMax])} {
+        set edge [expr {[$core xMin] + (($start - [$core xMin]) / $::tile + 1) * $::tile}]
+        set end [expr {min($lx, $edge, [$box xMax])}]
+        dict lappend ::gaps [tile_of $start [$box yMin]] [list [$box yMin] [$row getOrient] $start $end]
+        set start $end
+      }
+      set cursor [expr {max($cursor, $ux)}]
+    }
+  }
+
+  # Tiles, then windows
+  set windows [dict create]
+  dict for {key logic} $tile_logic {
+    set have [expr {[dict exists $tile_decap $key] ? [dict get $tile_decap $key] : 0}]
+    set need [expr {$::decap_share * $logic - $have}]
+    set placed [expr {$need > 0 ? [lay_decap [list $key] $need] : 0}]
+    lassign $key x y
+    set window [list [expr {$x / 2}] [expr {$y / 2}]]
+    dict set windows $window [expr {([dict exists $windows $window] ? [dict get $windows $window] : 0) \
+      + $need - $placed}]
+  }
+  set short 0
+  dict for {window lacking} $windows {
+    lassign $window x y
+    set tiles [list [list [expr {2 * $x}] [expr {2 * $y}]] [list [expr {2 * $x + 1}] [expr {2 * $y}]] \
+      [list [expr {2 * $x}] [expr {2 * $y + 1}]] [list [expr {2 * $x + 1}] [expr {2 * $y + 1}]]]
+    if {$lacking > 0 && [lay_decap $tiles $lacking] < $lacking} {
+      incr short
+    }
+  }
+  global_connect
+  return $short
+}
+
+proc decap_summary {tag short} {
+  set logic 0
+  set decap 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [lsearch -exact $::filler_cells $name] >= 0} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {[lsearch -exact $::decap_cells $name] >= 0} {
+      incr decap $area
+    } else {
+      incr logic $area
+    }
+  }
+  puts [format "decap: %s %d cells, %.0f um2, %.2f%% of %.0f um2 of logic; %d windows short of room" \
+    $tag $::decap_count [expr {double($decap) / $::dbu / $::dbu}] [expr {100.0 * $decap / $logic}] \
+    [expr {double($logic) / $::dbu / $::dbu}] $short]
+}
+
+decap_summary placed [add_decap]
 check_placement -verbose -report_file_name $out_dir/check_placement.rpt
 
 # Global route
@@ -163,6 +216,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_scenes repair
+
+# Decap for the cells that repair added
+decap_summary topped [add_decap]
 
 # Antennas
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -20,9 +20,9 @@ set spare_gates {sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1}
 set spare_tie sg13g2_tielo
 set spare_clock clk
 set spare_prefix spare
-# Groups stand at the centroid of the cells in each tile of this pitch; any
-# cell left farther than the reach gets a group of its own. The reach keeps
-# 10 um in hand for legalization.
+# Groups stand at the centroid of the cells and free rows in each tile of
+# this pitch; any point left farther than the reach gets a group of its
+# own. The planned reach keeps 10 um in hand for legalization.
 set spare_pitch 200.0
 set spare_reach 150.0
 set spare_reach_plan 140.0
@@ -33,16 +33,22 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
 # SRAM clocks are shifted to share the slack between the SRAM's inputs
-# and its read, within these bounds; shifts under the least are left out.
-# Delay cells make a clock later, from the slowest down.
+# and its read, within these bounds, and never so far that either side
+# keeps less than its margin; shifts under the least are left out. The
+# margins cover the global route's estimate, which read the long address
+# wires about 0.5 ns slow and the short SRAM reads 0.3 ns fast.
 set sram_clock_early_max 0.40
 set sram_clock_late_max 0.80
-set sram_clock_shift_min 0.10
+set sram_read_margin 0.60
+set sram_input_margin 0.30
+set clock_shift_min 0.10
 set sram_clock_buffer sg13g2_buf_4
-set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+# Delay cells for clock shifts, from the slowest down
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 # Hold into the SRAMs needs extra margin at sign-off; it is given as
 # uncertainty on their clock pins alone, so the registers pay none.
 set sram_hold_margin 0.10
+set sdc_hold_uncertainty 0.05
 set hold_margin 0.02
 set setup_margin 0.05
 
@@ -70,17 +76,10 @@ set antenna_margin 15
 # Detailed route
 set drt_time_limit 5400
 # Rounds of repair and incremental route on extracted wires
-set eco_rounds 2
-set via_in_pin_bottom Metal1
-set via_in_pin_top Metal1
+set eco_rounds 1
 
-# Fill
+# Filler cells; metal and active fill are added to the GDS
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set klayout_tech $platform_dir/sg13g2.lyt
-set cell_gds [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-foreach master $macro_masters {
-  lappend cell_gds $sram_dir/gds/$master.gds
-}
 
 # Physical checks of the final layout. Utilization is the plan's 46% of
 # the core less the macros, within three points. A window of 100 um counts
@@ -165,8 +164,10 @@ proc balance_sram_clocks {scene tag} {
   }
   foreach {macro in_slack out_slack} $slacks {
     set name [$macro getName]
-    set shift [expr {max(-$::sram_clock_early_max, min($::sram_clock_late_max, ($out_slack - $in_slack) / 2.0))}]
-    if {abs($shift) < $::sram_clock_shift_min} {
+    set shift [expr {($out_slack - $in_slack) / 2.0}]
+    set shift [expr {min($shift, $::sram_clock_late_max, $out_slack - $::sram_read_margin)}]
+    set shift [expr {max($shift, -$::sram_clock_early_max, $::sram_input_margin - $in_slack)}]
+    if {abs($shift) < $::clock_shift_min} {
       continue
     }
     set before [clock_arrival [get_pins $name/A_CLK] $scene]
@@ -223,10 +224,10 @@ proc balance_sram_clocks {scene tag} {
       set_dont_touch [insert_buffer -buffer_cell $::sram_clock_buffer -load_pins $sinks \
         -location $location -buffer_name sram_clock -net_name sram_clock]
     } else {
-      set delay [insert_buffer -buffer_cell [lindex $::sram_delay_cells 0] -load_pins $sinks \
+      set delay [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins $sinks \
         -location $location -buffer_name sram_delay -net_name sram_delay]
       set inst [$block findInst [get_full_name $delay]]
-      foreach cell $::sram_delay_cells {
+      foreach cell $::delay_cells {
         $inst swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
         if {[clock_arrival [get_pins $name/A_CLK] $scene] - $before <= $shift + 0.05} {
@@ -240,8 +241,50 @@ proc balance_sram_clocks {scene tag} {
   }
 }
 
-# Hold into the SRAMs needs more than the registers' margin at sign-off,
-# so their clock pins alone carry extra hold uncertainty during repair.
+# Routed SRAM reads that miss take back some of their clock's delay: the
+# delay cell in front of the clock pins steps down to a faster one while
+# the inputs keep more slack than the read
+proc ease_sram_delays {scene tag} {
+  set block [ord::get_db_block]
+  set swaps 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [[[$macro findITerm A_CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sram_delay* [$driver getName]]} {
+      continue
+    }
+    lassign [sram_slacks $macro $scene] in_slack out_slack
+    set step [lsearch -exact $::delay_cells [[$driver getMaster] getName]]
+    while {$out_slack < 0 && $in_slack > $out_slack + $::clock_shift_min && $step >= 0 \
+        && $step < [llength $::delay_cells] - 1} {
+      unset_dont_touch [$driver getName]
+      $driver swapMaster [[ord::get_db] findMaster [lindex $::delay_cells [expr {$step + 1}]]]
+      lassign [sram_slacks $macro $scene] eased_in eased_out
+      if {min($eased_in, $eased_out) <= min($in_slack, $out_slack)} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $::delay_cells $step]]
+        set_dont_touch [$driver getName]
+        break
+      }
+      set_dont_touch [$driver getName]
+      incr step
+      incr swaps
+      set in_slack $eased_in
+      set out_slack $eased_out
+      puts [format "%s: %s clock delay now %s, inputs %.3f ns, read %.3f ns" $tag [$macro getName] \
+        [lindex $::delay_cells $step] $in_slack $out_slack]
+    }
+  }
+  return $swaps
+}
+
+# SRAM clock pins with the extra hold margin on the constraints' own
 proc sram_hold_uncertainty {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -251,7 +294,7 @@ proc sram_hold_uncertainty {} {
   }
   foreach {mode sdc} $::modes {
     set_mode $mode
-    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_margin}] $pins
+    set_clock_uncertainty -hold [expr {$::sdc_hold_uncertainty + $::sram_hold_margin}] $pins
   }
 }
 

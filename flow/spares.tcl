@@ -19,6 +19,40 @@ foreach inst [$block getInsts] {
 }
 set instance_count [llength [$block getInsts]]
 
+# The free rows count too, since the clock tree and repair add cells later:
+# points every 20 um along every third row, clear of blockages and macros
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend keepouts [$blockage getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keepouts [$inst getBBox]
+  }
+}
+set row_index 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[incr row_index] % 3} {
+    continue
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + 10 * $dbu}]} {$x < [$box xMax]} {incr x [expr {20 * $dbu}]} {
+    set free 1
+    foreach keepout $keepouts {
+      if {$x >= [$keepout xMin] && $x <= [$keepout xMax] && $y >= [$keepout yMin] && $y <= [$keepout yMax]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend cells [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+    }
+  }
+}
+
 # One group at the centroid of the cells of each tile
 set origin_x [expr {double([$core xMin]) / $dbu}]
 set origin_y [expr {double([$core yMin]) / $dbu}]
@@ -62,7 +96,7 @@ proc uncovered {cells sites reach} {
   return $left
 }
 set left [uncovered $cells $sites $spare_reach_plan]
-puts "spares: [expr {[llength $sites] / 2}] tile groups, [expr {[llength $left] / 2}] cells out of reach"
+puts "spares: [expr {[llength $sites] / 2}] tile groups, [expr {[llength $left] / 2}] points out of reach"
 while {[llength $left]} {
   lassign $left seed_x seed_y
   set sum_x 0.0
@@ -182,7 +216,7 @@ foreach {x y} $cells {
   set farthest [expr {max($farthest, [nearest_site $x $y $placed])}]
 }
 set added [expr {[llength $spare_insts] + [llength $spare_flops]}]
-puts [format "spares: %d groups, %d cells, %.2f%% of %d instances, farthest cell %.1f um from a group" \
+puts [format "spares: %d groups, %d cells, %.2f%% of %d instances, farthest cell or free row %.1f um from a group" \
   $group $added [expr {100.0 * $added / ($instance_count + $added)}] [expr {$instance_count + $added}] $farthest]
 
 save_stage spares
