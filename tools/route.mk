@@ -52,7 +52,12 @@ $(BUILD)/final/tseq.gds: flow/fill.py $(BUILD)/final/tseq_nofill.gds $(BUILD)/fi
 	echo "fill: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/runtime.txt
 	@grep -h '^fill:' $(@D)/fill.log
 
-.PHONY: spares cts global-route detail-route final gds check-physical check-physical-cases
+# Picture of the final layout, drawn by OpenROAD from the DEF
+$(BUILD)/final/tseq.png: flow/image.tcl $(BUILD)/final/tseq.odb
+	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $< > $(@D)/image.log 2>&1 \
+		|| { tail -20 $(@D)/image.log; exit 1; }
+
+.PHONY: spares cts global-route detail-route final gds final-image check-physical check-physical-cases
 
 spares: $(BUILD)/spares/tseq.odb
 
@@ -65,6 +70,8 @@ detail-route: $(BUILD)/detail_route/tseq.odb
 final: $(BUILD)/final/tseq.odb
 
 gds: $(BUILD)/final/tseq.gds
+
+final-image: $(BUILD)/final/tseq.png
 
 # The project's own measurements of the final layout
 check-physical: $(BUILD)/final/tseq.odb
