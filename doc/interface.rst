@@ -121,8 +121,10 @@ a marker entry is written just before the group's entry.
 ==============  ===========================  ===================================================
 ``cap_data``    Group entry                  Marker entry
 ==============  ===========================  ===================================================
-255:0           the group's eight samples,   47:0 the group's timestamp 8g, 255:48 zero
-                as on ``smp_data``
+255:0           the group's eight samples,   47:0 the timestamp of the previous entry's
+                as on ``smp_data``           group (0 for the first entry after arm),
+                                             95:48 the timestamp 8g of the group whose
+                                             entry follows, 255:96 zero
 279:256         delta: g minus the group     0
                 index of the previous
                 entry, or g for the first;
@@ -140,7 +142,14 @@ would have taken.
 
 The entries can be dated from LAST_TIME, the timestamp of the newest group
 entry, by going backwards: an entry's group lies ``delta`` groups after the
-previous entry's, and a marker gives its group's timestamp outright.
+previous entry's. The group entry after a marker has delta 0, and the marker
+gives the timestamp of the group before the gap (bits 47:0), so the chain goes
+on across a gap of any length. Its bits 95:48 give the timestamp of the group
+after the gap, so the entries can also be dated forwards from a marker.
+
+For example, with group A stored at group index 1,000, nothing stored for
+50,000,000 groups and group B stored at index 50,001,000, the buffer ends
+with A, a marker holding 8,000 and 400,008,000, and B with delta 0.
 
 Control ring
 ------------
@@ -197,7 +206,10 @@ Status word
 
 Timing of a frame
   The node starts the access to the core after the last data word of a write,
-  or after the address word of a read. The access takes at most 7 ring cycles,
+  or after the address word of a read. A read frame carries its pad words
+  ahead of its data words, so the access has ended before the data words
+  reach the node, which fills them in place. Every word, read data included,
+  leaves the node one ring cycle after it arrived, whatever the frame. The access takes at most 7 ring cycles,
   which the 8 pad words cover, so back-to-back frames never see retry for a
   busy handshake. A frame whose access starts while the previous one has not
   finished, or while the core is in reset, gets retry. So does a frame whose
@@ -281,7 +293,8 @@ Their effects:
   follow. Elsewhere it has no effect.
 - abort in acquiring or flushing goes to idle without a drain. In draining,
   no further entry is read; the entries already in the link stage (at most 4)
-  are still transferred in order, and idle follows. In testing the self-test
+  are still transferred in order, and idle follows. An entry on ``cap_data``
+  is never withdrawn, and the next arm starts with an empty link. In testing the self-test
   winds down through its guard cycle, sets aborted and goes to idle. In idle
   it has no effect.
 - self-test start clears the self-test flags and enters testing.
@@ -296,13 +309,18 @@ Resets
 ------
 
 ``rst_n`` alone resets the whole core: the sequencer goes to idle, every
-register and counter goes to 0 (START too), ``cap_valid`` and ``trig_out``
-fall, and the maps and the buffer keep their contents. While it is low, and
+register and counter goes to 0 (START too), and ``cap_valid`` and ``trig_out``
+fall. The contents of the maps and of the buffer are undefined after a core
+reset, because a reset that is asserted while a macro is being written can
+change any word of it. Every map must be written again before the next arm. While it is low, and
 in the first cycle after it, no group is taken and no transfer is offered.
 The ring node keeps running: frames for tseq get retry while the core is in
 reset as the node sees it. A request that the core finds up in the first cycle
-after its reset gets error and is not executed. A configuration write that
-took place before the reset is undone by it; a map write is not.
+after its reset was raised before the reset, since the node cannot raise a
+new one that early. It gets error and is not executed, even where the core
+had executed it before the reset and the node had not yet seen the
+acknowledge. A configuration write that took place before the reset is undone by
+it.
 
 ``ring_rst_n`` alone resets the ring node only. Acquisition, draining and
 the self-test go on. While it is low the node drives no valid word, and after

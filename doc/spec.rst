@@ -40,7 +40,8 @@ takes a new group every cycle whatever the state count.
 A group with a stored sample becomes one buffer entry of 288 bits: the eight
 samples and an entry word with the valid mask and the number of groups since
 the previous entry. For a gap of more than 2^24 - 1 groups (117 ms at
-142.9 MHz) a marker entry with the absolute timestamp is written first.
+142.9 MHz) a marker entry is written first, with the absolute timestamps of the
+groups on both sides of the gap.
 After a stop the entries drain oldest first through a two-entry skid buffer
 at the east edge.
 
