@@ -39,3 +39,16 @@ sim-placed: $(BUILD)/place/tseq.v
 
 early: $(BUILD)/place/tseq.def
 	signoff run signoff/tseq.toml --early $(BUILD)/place/tseq.def --out build/signoff/early
+
+.PHONY: signoff own-checks
+
+# Every stage from the netlist to the filled GDS, the hand-off views, the
+# project's own checks of the final layout and netlist, then the sign-off
+# run. The own checks go first, since a failing sign-off stops make.
+signoff: gds final-image views own-checks
+	signoff run signoff/tseq.toml -j 12 --out build/signoff/tseq $(SIGNOFF_FLAGS)
+
+own-checks: $(BUILD)/final/tseq.odb
+	$(MAKE) check-physical check-physical-cases
+	$(MAKE) sim-netlist sim-cases NETLIST=$(BUILD)/final/tseq.v \
+		SCAN_CHAINS=$(BUILD)/scan/chains.txt SIM_DIR=$(BUILD)/sim_final

@@ -20,6 +20,30 @@ source $rc_script
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+# Port buffers. Ports that are constant in the functional mode (scan and
+# test ports) are left out by buffer_ports, though they switch in test, so
+# they get theirs one by one.
+estimate_parasitics -placement
+buffer_ports -inputs -buffer_cell $input_buffer
+buffer_ports -outputs -buffer_cell $output_buffer
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set first [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [$first getName]]} {
+    continue
+  }
+  set cell [expr {[$bterm getIoType] eq "INPUT" ? $input_buffer : $output_buffer}]
+  insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+puts "detail_place: $port_buffers ports buffered one by one"
+
 # The scan enable and test mode are held by case analysis in every mode, yet
 # reach thousands of pins, so their nets are buffered too.
 estimate_parasitics -placement

@@ -206,15 +206,25 @@ if {$overflow > $route_overflow_limit} {
 # Timing on the routes
 estimate_parasitics -global_routing
 report_scenes routes
+
+# Repair on the routes. The SRAM clocks are balanced only once setup has
+# been repaired, since weak drivers on the first routes make the SRAM
+# inputs look short of time.
 global_route -start_incremental
-balance_sram_clocks func_slow global_route
+strengthen_clock_buffers global_route
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_size_down
+report_scenes setup
+# Only SRAMs with a side still short move, since each shift costs hold
+# buffers on the other inputs
+balance_sram_clocks func_slow global_route $sram_balance_below
 estimate_parasitics -global_routing
 sram_hold_uncertainty
-repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_size_down
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
+strengthen_clock_buffers repair
 report_scenes repair
 
 # Decap for the cells that repair added

@@ -39,7 +39,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
   -offset $tm1_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -offset [expr {$tm2_pitch / 4.0}] -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rails' via stacks stay 6 um wide under the wider straps, since each
+# carries only microamperes and wider stacks would block Metal2 to Metal4
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 14
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid: Metal5 straps across the macros' Metal4 supply pins. The offset

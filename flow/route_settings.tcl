@@ -32,6 +32,10 @@ set spare_reach_plan 140.0
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
+# Clock buffers grow through these sizes where routing made their wires
+# longer than planned
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_limit 0.20
 # SRAM clocks are shifted to share the slack between the SRAM's inputs
 # and its read, within these bounds, and never so far that either side
 # keeps less than its margin; shifts under the least are left out. The
@@ -42,6 +46,8 @@ set sram_clock_late_max 0.80
 set sram_read_margin 0.60
 set sram_input_margin 0.30
 set clock_shift_min 0.10
+# On the global routes only SRAMs with a side under this slack move
+set sram_balance_below 0.10
 set sram_clock_buffer sg13g2_buf_4
 # Delay cells for clock shifts, from the slowest down
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
@@ -153,7 +159,7 @@ proc sram_slacks {macro scene} {
 # keep about the same slack. An earlier clock comes from a net higher up
 # its branch that can take one more load, a later one from a delay cell in
 # front of its clock pins; both stand beside the pins.
-proc balance_sram_clocks {scene tag} {
+proc balance_sram_clocks {scene tag {below 1e9}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set slacks {}
@@ -164,6 +170,9 @@ proc balance_sram_clocks {scene tag} {
   }
   foreach {macro in_slack out_slack} $slacks {
     set name [$macro getName]
+    if {min($in_slack, $out_slack) >= $below} {
+      continue
+    }
     set shift [expr {($out_slack - $in_slack) / 2.0}]
     set shift [expr {min($shift, $::sram_clock_late_max, $out_slack - $::sram_read_margin)}]
     set shift [expr {max($shift, -$::sram_clock_early_max, $::sram_input_margin - $in_slack)}]
@@ -282,6 +291,28 @@ proc ease_sram_delays {scene tag} {
     }
   }
   return $swaps
+}
+
+# Clock buffers whose routed wire came out far longer than the tree builder
+# planned, round the macros, step up in size until their output slew is
+# back under the limit, so that their branch keeps its planned latency
+proc strengthen_clock_buffers {tag} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name]} {
+      continue
+    }
+    set pin [get_pins $name/X]
+    set step [lsearch -exact $::clock_buffer_sizes [[$inst getMaster] getName]]
+    while {$step >= 0 && $step < [llength $::clock_buffer_sizes] - 1 \
+        && [get_property $pin slew_max] > $::clock_slew_limit} {
+      incr step
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_buffer_sizes $step]]
+      incr count
+    }
+  }
+  puts "$tag: $count clock buffer size steps"
 }
 
 # SRAM clock pins with the extra hold margin on the constraints' own

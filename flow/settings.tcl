@@ -33,9 +33,10 @@ set core_margin 12.0
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-# Cell area that fixes the outline at RTL freeze, in um2; empty while the
-# netlist still changes.
-set frozen_cell_area [expr {[info exists ::env(FP_CELL_AREA)] ? $::env(FP_CELL_AREA) : ""}]
+# Cell area that fixes the outline, in um2: standard cells without fill and
+# decap, measured on the final layout of the first whole sign-off run, after
+# the RTL freeze
+set frozen_cell_area [expr {[info exists ::env(FP_CELL_AREA)] ? $::env(FP_CELL_AREA) : 909350}]
 
 # Tracks on the cells' grid: 0.48 um across, 0.42 um along the rows
 set track_x_pitch 0.48
@@ -81,11 +82,11 @@ set rail_width 0.44
 set m5_macro_width 2.0
 set m5_macro_pitch 40.0
 set m5_macro_offset 8.0
-set tm1_width 6.0
+set tm1_width 12.0
 # TopMetal1 straps alternate VDD and VSS at a third of the tap spacing, so
 # every tap has a strap of its own net right under it.
 set tm1_per_tap 3
-set tm2_width 6.0
+set tm2_width 12.0
 set tm2_pitch 100.0
 set taps_per_edge 5
 set tap_width 12.0
@@ -121,6 +122,10 @@ set sync_first_stages {*.stages\[0\]* *_sync.meta*}
 # platform's own settings.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.60
+# Every port that switches gets a buffer of its own beside its pin
+set input_buffer sg13g2_buf_2
+set output_buffer sg13g2_buf_4
+set clock_ports {clk ring_clk}
 # Share of each slew limit that repairs keep in hand for the routed wires, in
 # percent
 set repair_slew_margin 20
