@@ -242,15 +242,30 @@ height: w = 100 um needs a core of 2,140 um, and the 60 um minimum needs
 1,900 um, which a placed cell area of 0.57 mm2 or more gives. The measured
 cell area fixes the outline at RTL freeze.
 
+The outline is now fixed from the standard-cell area measured on the final
+layout of the first whole sign-off run, 909,350 um2. At 46% and 3:2 with
+core margins of 12 um this gives a core of 1,447.68 by 2,177.28 um and a die
+of 1,471.68 by 2,207.52 um (3.249 mm2), in whole rows and sites, with
+channels of 100 um.
+
 Power
 -----
 
 VDD and VSS each have five taps on the north edge and five on the south edge,
 fixed by the chip's power plan. The block's power pins are TopMetal2 shapes at
 those taps only, evenly spaced and alternating. Metal1 rails feed the rows,
-Metal5 straps cross the rows and each macro's Metal4 supply pins, TopMetal1
-straps carry the current north and south from the taps, and TopMetal2 straps
-join them. ``VDDARRAY`` joins VDD. The drop limit is 2% per rail at 1.25 times
+Metal5 straps cross each macro's Metal4 supply pins, TopMetal1 straps 12 um
+wide carry the current north and south from the taps, and TopMetal2 straps
+12 um wide every 100 um join them. ``VDDARRAY`` joins VDD.
+
+The plan also had Metal5 straps over the rows. They are left out, because
+Metal5 is the only layer that crosses the column, and in the rows a Metal5
+strap stops the rails' via stacks up to TopMetal1. Most of the drop is in the
+top straps, which carry the current up to 1.1 mm from the north and south
+taps: with straps 6 um wide the first sign-off run read 1.649% on VSS. The
+straps are therefore 12 um wide, while the rails' via stacks stay 6 um wide,
+since each stack carries only microamperes and wider stacks would close
+Metal2 to Metal4 over a wider band. The drop limit is 2% per rail at 1.25 times
 the workload's power. Static drop is linear in current, so the sign-off limit
 is 1.6% at the workload's own power.
 
