@@ -167,11 +167,21 @@ module tseq_capture #(
     end
   end
 
+  // Timestamp of the entry before last_time's, for the marker
+  // It loads beside last_time, so in the marker's write cycle it holds the
+  // group before the gap while last_time already holds the group after it.
+  // Both are multiples of 8, so the low three bits are not kept.
+  logic [47:3] previous_time;
+
+  always_ff @(posedge clk) begin
+    if (has_entry) begin
+      previous_time <= last_time[47:3];
+    end
+  end
+
   assign flushed = !grp_valid & !entry_valid & !backlog_full;
 
   // Write data from backlog, marker or delay line
-  // The marker carries the timestamp of the group behind it, which is
-  // already in last_time.
   logic         select_backlog;
   logic         select_marker;
   logic [287:0] group_entry;
@@ -185,7 +195,7 @@ module tseq_capture #(
     if (select_backlog) begin
       write_data = cap_q;
     end else if (select_marker) begin
-      write_data = {240'd0, last_time};
+      write_data = {192'd0, last_time, previous_time, 3'd0};
     end else begin
       write_data = group_entry;
     end
