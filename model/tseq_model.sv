@@ -71,10 +71,15 @@ package tseq_model_pkg;
     bit        stop      [STATE_COUNT];
     bit [3:0]  start;
 
-    // Maps, known only where written since the last self-test
+    // Maps, known only where written since the last self-test or core reset
     bit [63:0] map_word  [8][256];
     bit        map_known [8][256];
     bit        map_unknown_used;
+
+    // Set by a core reset until every map word has been written again
+    bit        maps_lost;
+    bit        map_rewritten [8][256];
+    int        rewritten;
 
     // Sequencer
     int        seq;
@@ -103,17 +108,28 @@ package tseq_model_pkg;
     bit        test_aborted;
     bit [12:0] test_fail;
 
+    // At power-up the testbench writes only the map words that it uses
     function new();
-      for (int lane = 0; lane < 8; lane++)
-        for (int entry = 0; entry < 256; entry++) begin
-          map_word[lane][entry] = '0;
-          map_known[lane][entry] = 0;
-        end
       core_reset();
+      maps_lost = 0;
     endfunction
 
-    // Core reset: maps are kept
+    // The macros hold random words after a core reset. Our copies get other
+    // random words, so that processing with a map that was not written again
+    // differs from the design as well as being flagged.
+    function void forget_maps();
+      for (int lane = 0; lane < 8; lane++)
+        for (int entry = 0; entry < 256; entry++) begin
+          map_word[lane][entry] = {$urandom, $urandom};
+          map_known[lane][entry] = 0;
+          map_rewritten[lane][entry] = 0;
+        end
+      maps_lost = 1;
+      rewritten = 0;
+    endfunction
+
     function void core_reset();
+      forget_maps();
       for (int m = 0; m < 8; m++) begin
         care[m] = '0;
         level[m] = '0;
@@ -245,7 +261,7 @@ package tseq_model_pkg;
         // Capture
         if (result.mask != 0) begin
           if (group - last_group > MAX_DELTA) begin
-            write_entry({8'h00, 24'h0, 208'h0, 48'(group * 8)});
+            write_entry({8'h00, 24'h0, 160'h0, 48'(group * 8), 48'(last_group * 8)});
             result.marker = 1;
           end
           if (result.trigger) begin
@@ -447,6 +463,12 @@ package tseq_model_pkg;
         if (write) begin
           map_word[lane][entry] = data;
           map_known[lane][entry] = 1;
+          if (!map_rewritten[lane][entry]) begin
+            map_rewritten[lane][entry] = 1;
+            rewritten++;
+            if (rewritten == 8 * 256)
+              maps_lost = 0;
+          end
         end else begin
           rdata = map_word[lane][entry];
           if (!map_known[lane][entry])
