@@ -21,6 +21,10 @@ module tseq_tb;
   logic test_mode  = 0;
   real  period_ns  = 7.0;
 
+  // Macros scrambled so far, counted by each macro at each reset edge
+  int   sram_scrambles = 0;
+  bit   scramble_on    = 0;
+
   // Ports
   logic [255:0] smp_data      = '0;
   logic         smp_valid     = 0;
@@ -117,8 +121,9 @@ module tseq_tb;
 
     // Failures
     int    errors = 0;
-    string test_name = "workload";
-    int    seed = 1;
+    string   test_name = "workload";
+    int      seed = 1;
+    realtime watchdog_ns = 3.0e6;
 
     function void fail(string message);
       errors++;
@@ -212,6 +217,7 @@ module tseq_tb;
     longint       groups_processed = 0;
     bit           core_in_reset = 0;
     int           reset_tail = 0;
+    longint       gap_left = 0;
 
     trig_expect_t trig_queue [$];
     int           trig_seen = 0;
@@ -362,9 +368,12 @@ module tseq_tb;
       bit [255:0] data;
 
       valid = 0;
-      data = random_group();
+      data = (gap_left > 0) ? '0 : random_group();
       if (reset_tail > 0) begin
         reset_tail--;
+      end else if (gap_left > 0) begin
+        valid = 1;
+        gap_left--;
       end else if (slot_queue.size() > 0) begin
         slot_t slot;
         slot = slot_queue.pop_front();
@@ -722,6 +731,8 @@ module tseq_tb;
       code = model.command(bits);
       if (expected >= 0 && code != expected)
         fail($sformatf("testbench expected code %0d for command %h", expected, bits));
+      if (bits == CMD_ARM && code == DONE && model.maps_lost)
+        fail("armed before every map word was written again after a core reset");
       if (code == DONE) begin
         if (bits == CMD_ARM) begin
           log_state(start, start + span, ACQUIRING);
@@ -767,7 +778,8 @@ module tseq_tb;
       cycles(30);
     endtask
 
-    // Finished drain: registers, and entries dated back from LAST_TIME
+    // Finished drain: registers, and entries dated back from LAST_TIME. A
+    // marker passes the chain on to the group before its gap.
     task check_after_drain();
       bit [63:0] value;
       bit [63:0] last_time;
@@ -782,9 +794,12 @@ module tseq_tb;
         bit [287:0] entry;
         entry = drained[k];
         if (entry[287:280] == 0) begin
-          if (longint'(entry[47:0]) != expected_times[k])
-            fail($sformatf("marker %0d dates %0d, expected %0d", k, entry[47:0], expected_times[k]));
-          break;
+          if (longint'(entry[95:48]) != at * 8) begin
+            fail($sformatf("marker %0d gives %0d after its gap, its next entry is dated %0d", k, entry[95:48], at * 8));
+            break;
+          end
+          at = longint'(entry[47:0]) / 8;
+          continue;
         end
         if (at * 8 != expected_times[k]) begin
           fail($sformatf("entry %0d dated back to %0d, its group is at %0d", k, at * 8, expected_times[k]));
@@ -1192,6 +1207,15 @@ module tseq_tb;
       settle();
     endtask
 
+    // After a core reset every map word is written again, as a user must
+    task load_maps(bit [63:0] word);
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int entry = 0; entry < 256; entry++)
+          write_map(lane, entry, word);
+        settle();
+      end
+    endtask
+
     task refused_set(int state);
       post(1, reg_address(REG_START), 64'h3, 1);
       post(1, reg_address(REG_MATCH + 5), 64'h1234, 2);
@@ -1268,6 +1292,89 @@ module tseq_tb;
       arm();
       stream(40);
       stop_and_drain();
+
+      test_abort_drain();
+    endtask
+
+    // Abort while the link is stalled, at several points of a drain
+    task test_abort_drain();
+      int        lead [6] = '{0, 0, 3, 11, 30, 2};
+      int        stall [6] = '{1, 40, 5, 17, 80, 3};
+      int        after_percent [6] = '{100, 30, 0, 60, 10, 100};
+      bit [63:0] value;
+
+      setup_store_all();
+      $write("NOTE entries after each abort in draining:");
+      for (int trial = 0; trial < 6; trial++) begin
+        ring_frame frame;
+        longint    count_before;
+        longint    limit;
+        bit        idle_seen;
+
+        // Drain a few entries, then stall the link
+        valid_percent = 90;
+        toggle_percent = 50;
+        ready_percent = 100;
+        arm();
+        stream(60);
+        ready_percent = 0;
+        quiet();
+        send_command(CMD_STOP, DONE);
+        cycles(30);
+        if (lead[trial] > 0) begin
+          ready_percent = 100;
+          cycles(lead[trial]);
+          ready_percent = 0;
+        end
+        cycles(stall[trial]);
+        if (cap_valid !== 1'b1)
+          fail("no entry offered ahead of the abort");
+
+        count_before = transfers;
+        send_command(CMD_ABORT, DONE);
+        model.seq = DRAINING;
+        ring_cycles(after_percent[trial] == 0 ? 20 : 2);
+
+        // Entries still in the link keep the sequencer draining
+        frame = push_frame(NODE_ID, 1, 4, reg_address(REG_STATUS), '0);
+        ring_wait(frame);
+        check_status(frame, DONE, "STATUS after an abort in draining");
+        if (cap_valid === 1'b1 && transfers == count_before && frame.status[6:4] != DRAINING)
+          fail($sformatf("%s with an entry still offered after the abort", state_name(frame.status[6:4])));
+
+        // Link stage empties in order; idle only once it is empty
+        ready_percent = (after_percent[trial] == 0) ? 50 : after_percent[trial];
+        idle_seen = 0;
+        limit = cycle + 3000;
+        while (!idle_seen && cycle < limit) begin
+          frame = push_frame(NODE_ID, 1, 4, reg_address(REG_STATUS), '0);
+          ring_wait(frame);
+          if (frame.status[2:0] == DONE && frame.status[6:4] == IDLE) begin
+            idle_seen = 1;
+            link_limit = 0;
+            if (cap_valid !== 1'b0)
+              fail("idle with an entry still offered after the abort");
+          end
+        end
+        if (!idle_seen)
+          fail("no idle after the abort in draining");
+        cycles(20);
+        if (transfers - count_before > 4)
+          fail($sformatf("%0d entries transferred after the abort", transfers - count_before));
+        $write(" %0d", transfers - count_before);
+        model.seq = IDLE;
+        close_state(IDLE, $realtime);
+        link_limit = -1;
+        drain_queue.delete();
+        read_register(REG_STATUS, value);
+      end
+      $display("");
+
+      // Next acquisition starts with an empty link
+      ready_percent = 70;
+      arm();
+      stream(30);
+      stop_and_drain();
     endtask
 
     task test_ring();
@@ -1275,6 +1382,8 @@ module tseq_tb;
       bit [63:0]  value;
       ring_frame  frame;
       ring_frame  other [$];
+
+      test_read_frames();
 
       // Lengths
       for (int n = 1; n <= 4; n++)
@@ -1436,6 +1545,41 @@ module tseq_tb;
       send_command(CMD_STOP, DONE);
       send_command(CMD_ABORT, DONE);
       wait_self_test();
+    endtask
+
+    // Reads of every length back to back, with other nodes' frames between
+    // them, and map reads for the slowest answer
+    task test_read_frames();
+      bit [15:0] addresses [$];
+
+      for (int m = 0; m < 16; m++)
+        post(1, reg_address(REG_MATCH + m), {$urandom, $urandom}, 4);
+      for (int s = 0; s < model.state_count; s++)
+        post(1, reg_address(REG_STATE + s), {29'($urandom), 3'($urandom), 4'($urandom),
+                                             4'($urandom_range(model.state_count - 1)), 24'($urandom)}, 4);
+      for (int lane = 0; lane < 8; lane++)
+        for (int k = 0; k < 4; k++)
+          post(1, map_address(lane, 8'h20 + k), {$urandom, $urandom}, 4);
+      post(1, reg_address(REG_START), 64'(model.state_count - 1), 1);
+      settle();
+
+      addresses = '{reg_address(REG_ID), reg_address(REG_STATUS), reg_address(REG_START),
+                    reg_address(REG_MATCH + 3), reg_address(REG_MATCH + 6), reg_address(REG_STATE + 2)};
+      for (int lane = 0; lane < 8; lane++)
+        addresses.push_back(map_address(lane, 8'h20 + lane % 4));
+
+      for (int round = 0; round < 3; round++)
+        foreach (addresses[k]) begin
+          for (int n = 1; n <= 4; n++) begin
+            if (round == 1)
+              void'(push_frame(1 + $urandom_range(14), 1 + $urandom_range(1), n, 16'($urandom), {$urandom, $urandom}));
+            if (round == 2 && n % 2 == 0)
+              void'(push_frame(NODE_ID + 1, 1, 5 - n, addresses[k], '0));
+            post(0, addresses[k], '0, n);
+          end
+        end
+      settle();
+      ring_cycles(20);
     endtask
 
     // Header errors: op in 7:4, N in 2:0
@@ -1666,6 +1810,7 @@ module tseq_tb;
       settle();
 
       // Previous sample is 0 after the reset: rising edge on ch5 at sample 0
+      load_maps(map_to(0));
       write_matcher(0, 32'h20, 32'h20, 32'h20);
       quiet_matchers(1);
       for (int lane = 0; lane < 8; lane++) begin
@@ -1749,6 +1894,138 @@ module tseq_tb;
       judge(frame);
       set_test_mode(0);
       ring_cycles(4);
+
+      test_request_reset();
+      test_map_reset();
+    endtask
+
+    // Arm met by a short core reset after the core ran it and before the
+    // node saw the acknowledge: error or retry, never run again
+    task test_request_reset();
+      int        codes [$];
+      bit        error_seen;
+      bit        done_seen;
+
+      for (int step = 0; step < 24; step++) begin
+        ring_frame frame;
+        ring_frame next;
+        realtime   at;
+
+        frame = push_frame(NODE_ID, 2, 1, reg_address(REG_COMMAND), CMD_ARM);
+        next = push_frame(NODE_ID, 1, 4, reg_address(REG_STATUS), '0);
+        while (frame.start_time == FOREVER)
+          @(negedge ring_clk);
+        at = frame.start_time + 60.0 + 6.3 * step;
+        if (at > $realtime)
+          #(at - $realtime);
+        core_reset_now();
+        #(5 * period_ns);
+        set_core_reset(1);
+        core_in_reset = 0;
+        reset_tail = 10;
+        ring_wait(frame);
+        ring_wait(next);
+        codes.push_back(frame.status[2:0]);
+        if (frame.status[2:0] == DONE)
+          check_status(frame, DONE, "arm ahead of a core reset", 1);
+        else if (frame.status[2:0] == RETRY)
+          check_status(frame, RETRY, "arm ahead of a core reset");
+        else
+          check_status(frame, ERROR, "arm met by a core reset", 1);
+
+        // The next frame works and finds the sequencer idle
+        check_status(next, DONE, "STATUS read behind an arm met by a core reset");
+        if (next.status[2:0] == DONE && next.rdata[2:0] != IDLE)
+          fail($sformatf("arm met by a core reset at offset %0d ran again: %s", step, state_name(next.rdata[2:0])));
+        if (next.status[2:0] == DONE)
+          judge(next);
+        cycles(30);
+        if (cap_valid !== 1'b0)
+          fail("entry offered after an arm met by a core reset");
+      end
+
+      error_seen = 0;
+      done_seen = 0;
+      foreach (codes[k]) begin
+        if (codes[k] == ERROR)
+          error_seen = 1;
+        if (codes[k] == DONE)
+          done_seen = 1;
+        if ((codes[k] == RETRY && error_seen) || (codes[k] != DONE && done_seen))
+          fail($sformatf("code %0d for an arm reset at offset %0d, after a later outcome at an earlier one", codes[k], k));
+      end
+      if (!error_seen)
+        fail("no arm was met by the core reset");
+      $write("NOTE arm codes by reset offset:");
+      foreach (codes[k])
+        $write(" %0d", codes[k]);
+      $display("");
+    endtask
+
+    // A core reset around a map write, maps loaded again, then an acquisition
+    task test_map_reset();
+      bit [63:0] word;
+      bit [63:0] seen;
+      bit [63:0] ignored;
+      ring_frame frame;
+      int        scrambles_before;
+
+      for (int step = 0; step < 8; step++) begin
+        word = map_legal();
+        frame = push_frame(NODE_ID, 2, 4, map_address(step, 8'h40 + step), word);
+        while (frame.start_time == FOREVER)
+          @(negedge ring_clk);
+        #(70.0 + 6.1 * step);
+        scrambles_before = sram_scrambles;
+        core_reset_now();
+        #(5 * period_ns);
+        set_core_reset(1);
+        core_in_reset = 0;
+        reset_tail = 10;
+        ring_wait(frame);
+        if (frame.status[2:0] == DONE)
+          check_status(frame, DONE, "map write ahead of a core reset", 1);
+        else if (frame.status[2:0] == RETRY)
+          check_status(frame, RETRY, "map write ahead of a core reset");
+        else
+          check_status(frame, ERROR, "map write met by a core reset", 1);
+        ring_cycles(4);
+        if (scramble_on && sram_scrambles - scrambles_before != 26)
+          fail($sformatf("testbench: %0d macros scrambled at a core reset", sram_scrambles - scrambles_before));
+      end
+
+      // A map word written before the reset is not taken for granted
+      write_map(2, 8'h11, map_to(1));
+      settle();
+      core_reset_assert(1.9);
+      cycles(4);
+      core_reset_release(2.3);
+      ring_cycles(4);
+      frame = push_frame(NODE_ID, 1, 4, map_address(2, 8'h11), '0);
+      ring_wait(frame);
+      judge(frame);
+      if (scramble_on && frame.rdata == map_to(1))
+        fail("testbench: map word kept through a core reset");
+
+      // Every map loaded again, then an acquisition with a trigger
+      load_maps(map_to(0));
+      write_matcher(0, 32'h3, 32'h3, 32'h0);
+      quiet_matchers(1);
+      for (int lane = 0; lane < 8; lane++)
+        write_map(lane, 8'hFF, map_to(lane == 5 ? 2 : 1));
+      write_state(0, 0, 0, 1, 0, 0);
+      write_state(1, 2, 0, 1, 0, 0);
+      write_state(2, 0, 0, 1, 1, 0);
+      write_start(0);
+      settle();
+      ready_percent = 80;
+      toggle_percent = 40;
+      valid_percent = 90;
+      arm();
+      stream(300);
+      stop_and_drain();
+      if (!model.triggered)
+        fail("testbench: acquisition after the map reload did not trigger");
     endtask
 
     task ring_reset_pulse(int hold);
@@ -1868,6 +2145,50 @@ module tseq_tb;
       check_after_drain();
     endtask
 
+    // Groups of all zeros store nothing; ch0 high stores its sample
+    task setup_gap();
+      write_matcher(0, 32'h1, 32'h1, 32'h0);
+      quiet_matchers(1);
+      for (int lane = 0; lane < 8; lane++) begin
+        write_map(lane, 8'hFE, map_to(0));
+        write_map(lane, 8'hFF, map_to(1));
+      end
+      write_state(0, 0, 0, 0, 0, 0);
+      write_state(1, 0, 0, 1, 0, 0);
+      write_start(0);
+      settle();
+    endtask
+
+    // A stored, a gap longer than the delta field, then B, in a wrapped buffer
+    task test_gap();
+      longint gap;
+      longint started;
+
+      gap = MAX_DELTA + 2;
+      void'($value$plusargs("gap=%d", gap));
+      setup_gap();
+      ready_percent = 100;
+      arm();
+      sparse_groups(300, 30);
+      push_group(group_bits(8'h10, 8'h00, 8'h00));
+      wait_slots();
+      if (model.written <= DEPTH)
+        fail("testbench: buffer not wrapped ahead of the gap");
+
+      started = cycle;
+      gap_left = gap;
+      while (gap_left > 0)
+        @(negedge clk);
+      $display("NOTE gap of %0d groups took %0d cycles", gap, cycle - started);
+
+      push_group(group_bits(8'h81, 8'h00, 8'h00));
+      sparse_groups(5, 30);
+      wait_slots();
+      stop_and_drain();
+      if (drained.size() != DEPTH)
+        fail($sformatf("gap run drained %0d entries", drained.size()));
+    endtask
+
     task test_random();
       bit [63:0] value;
       int        rounds;
@@ -1915,6 +2236,8 @@ module tseq_tb;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));
+      if (test_name == "gap")
+        watchdog_ns = 4.0e8;
       log_state(0.0, 0.0, IDLE);
 
       // Both resets from time zero
@@ -1955,6 +2278,11 @@ module tseq_tb;
         "selftest":   test_self_test();
         "matchers":   test_matchers();
         "random":     test_random();
+        "gap":        test_gap();
+        "abort_drain":   test_abort_drain();
+        "read_frames":   test_read_frames();
+        "request_reset": test_request_reset();
+        "map_reset":     test_map_reset();
         default:      fail($sformatf("no test named %s", test_name));
       endcase
 
@@ -2003,7 +2331,9 @@ module tseq_tb;
 
   // Watchdog
   initial begin
-    #(3.0e6);
+    #1.0;
+    while ($realtime < bench.watchdog_ns)
+      #(bench.watchdog_ns - $realtime);
     bench.fail("watchdog");
     $display("BENCH FAIL watchdog at %0.1f ns", $realtime);
     $finish;
