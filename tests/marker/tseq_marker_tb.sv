@@ -90,7 +90,7 @@ module tseq_marker_tb;
     bit [23:0] delta;
     delta = 24'(group - previous_group);
     if (group - previous_group > MAX_DELTA) begin
-      expected.push_back({8'h00, 24'h0, 208'h0, 48'(group * 8)});
+      expected.push_back({8'h00, 24'h0, 160'h0, 48'(group * 8), 48'(previous_group * 8)});
       delta = '0;
     end
     if (trigger < 8)
@@ -152,11 +152,13 @@ module tseq_marker_tb;
     int     received;
     int     cycles_waited;
 
-    // First entry exactly the largest delta after 0, then one gap too long
-    first = MAX_DELTA;
-    second = first + 1 + MAX_DELTA + 1;
+    // First entry after a marker holding 0, one exactly the largest delta
+    // later, then a gap too long
+    first = MAX_DELTA + 1;
     store_at(first, 8'h81);
-    store_at(first + 1, 8'h01);
+    first = first + MAX_DELTA;
+    store_at(first, 8'h01);
+    second = first + MAX_DELTA + 1;
     store_at(second, 8'h3C, 4);
     store_at(second + 1, 8'hFF);
     store_at(second + 8, 8'h40);
