@@ -87,3 +87,49 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - Map reads are refused unless idle.
      - bench ``ring``
+   * - R11
+     - A marker held only the timestamp of the group after the gap, so the
+       entries before a gap of more than 2^24 - 1 groups could not be dated
+       back from LAST_TIME.
+     - serious
+     - The marker holds the timestamps of the groups on both sides of the
+       gap, and the entry after it has delta 0.
+     - unit bench tests/marker, and the bench's ``gap`` run on the whole
+       block (16,777,217 empty groups in a wrapped buffer), both run by
+       ``make marker``
+   * - R12
+     - A request that the core ran just before a core reset, whose
+       acknowledge the node had not yet seen, was still up after the reset
+       and could have been run again.
+     - serious
+     - A request found up in the first cycle after a core reset gets error
+       and is not executed, even where it ran before the reset.
+     - bench ``core_reset`` (arm met by a 35 ns reset at 24 offsets, then a
+       read of STATUS)
+   * - R13
+     - A core reset asserted during a macro write can change any word, yet
+       the maps were said to survive it.
+     - serious
+     - Map and buffer contents are undefined after a core reset, and every
+       map is written again before the next arm.
+     - bench ``core_reset`` (reset around map writes, all 2,048 map words
+       loaded again, then an acquisition); the macros scrambled at each reset
+       in the ``core_reset`` run of ``make marker``
+   * - R14
+     - The plan did not say whether an abort while draining with
+       ``cap_ready`` low may withdraw the entry on ``cap_data``, or leave
+       entries in the link for the next arm.
+     - minor
+     - Entries already in the link stage (at most 4) are still transferred
+       in order before idle, an offered entry is never withdrawn, and the
+       next arm starts with an empty link.
+     - bench ``drain`` (aborts at six points of a stalled drain)
+   * - R15
+     - The plan did not say that read data keep the ring's one-cycle
+       latency, so a node could have held words back to wait for a slow
+       answer.
+     - minor
+     - Eight pad words come ahead of the read data, and every word leaves
+       the node one ring cycle after it arrived.
+     - bench ``ring`` (reads of 1 to 4 words back to back, between other
+       nodes' frames, and map reads)
