@@ -44,6 +44,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "detail_place: $port_buffers ports buffered one by one"
 
+# Port buffers stay, since a later setup repair would take out the one on
+# a port path with time to spare
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $clock_ports [$bterm getName]] < 0} {
+    foreach iterm [$net getITerms] {
+      set_dont_touch [[$iterm getInst] getName]
+    }
+  }
+}
+
 # The scan enable and test mode are held by case analysis in every mode, yet
 # reach thousands of pins, so their nets are buffered too.
 estimate_parasitics -placement

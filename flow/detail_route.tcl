@@ -33,10 +33,19 @@ puts "detail_route: $markers router markers, $antennas antenna violations"
 
 # Timing on extracted wires. The constraints are read again once the
 # parasitics are in, since the port budgets follow the routed tree.
+use_lef_cut_resistance
+define_process_corner -ext_model_index 0 X
 proc extract {tag} {
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $::out_dir/$::design.spef
-  read_spef $::out_dir/$::design.spef
+  foreach corner {slow fast} {
+    write_scaled_spef $::out_dir/$::design.spef $::out_dir/${::design}_$corner.spef [set ::rc_scale_$corner]
+    read_spef -name $corner $::out_dir/${::design}_$corner.spef
+  }
+  foreach {mode sdc} $::modes {
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs -spef slow
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs -spef fast
+  }
   read_modes
   report_scenes $tag
 }
@@ -51,6 +60,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   global_route -start_incremental
   sram_hold_uncertainty
+  repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_size_down
   detailed_placement
   check_placement

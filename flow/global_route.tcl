@@ -212,15 +212,15 @@ report_scenes routes
 # inputs look short of time.
 global_route -start_incremental
 strengthen_clock_buffers global_route
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_size_down
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_size_down
 report_scenes setup
 # Only SRAMs with a side still short move, since each shift costs hold
 # buffers on the other inputs
 balance_sram_clocks func_slow global_route $sram_balance_below
 estimate_parasitics -global_routing
 sram_hold_uncertainty
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_size_down
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin -skip_size_down
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

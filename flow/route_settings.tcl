@@ -7,7 +7,11 @@ foreach master $macro_masters {
   lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 set sdc_shift constraints/tseq_shift.sdc
-set rcx_rules $platform_dir/rcx_patterns.rules
+# Extraction as sign-off does it: the kit's nominal rules, with 12% more
+# capacitance at the slow corner and 12% less at the fast one
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale_slow 1.12
+set rc_scale_fast 0.88
 set modes [list func $sdc_func shift $sdc_shift bist $sdc_bist]
 set scenes {func_slow func_fast shift_slow shift_fast bist_slow bist_fast}
 
@@ -57,6 +61,10 @@ set sram_hold_margin 0.10
 set sdc_hold_uncertainty 0.05
 set hold_margin 0.02
 set setup_margin 0.05
+# Setup aim on the global routes, for what extraction at sign-off's slow
+# corner takes beyond the routes' estimate (0.5 ns on the map reads into
+# the first composition level in the first whole run of the new RTL)
+set route_setup_margin 0.30
 
 # Decap
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
@@ -82,7 +90,7 @@ set antenna_margin 15
 # Detailed route
 set drt_time_limit 5400
 # Rounds of repair and incremental route on extracted wires
-set eco_rounds 1
+set eco_rounds 2
 
 # Filler cells; metal and active fill are added to the GDS
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -343,6 +351,57 @@ proc report_scenes {tag} {
       [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
+}
+
+# Via resistance as the technology LEF gives it. The database holds the
+# per-cut values of the platform's estimates, ten times lower.
+proc use_lef_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set lef [open $::tech_lef]
+  set layer ""
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer [$tech findLayer $name]
+    } elseif {[regexp {^\s*END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
+      $layer setResistance $ohms
+    }
+  }
+  close $lef
+}
+
+# Each corner's copy, every capacitance scaled: net totals on *D_NET and
+# the values of the *CAP section, coupling included
+proc write_scaled_spef {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  fconfigure $in -buffersize 1048576
+  fconfigure $out -buffersize 1048576
+  set in_cap 0
+  while {[gets $in line] >= 0} {
+    switch -glob -- $line {
+      {\*D_NET *} {
+        set at [string last " " $line]
+        set line [string range $line 0 $at][format %.6g [expr {[string range $line $at+1 end] * $scale}]]
+      }
+      {\*CAP*} {
+        set in_cap 1
+      }
+      {\*CONN*} - {\*RES*} - {\*INDUC*} - {\*END*} {
+        set in_cap 0
+      }
+      {[0-9]*} {
+        if {$in_cap} {
+          set at [string last " " $line]
+          set line [string range $line 0 $at][format %.6g [expr {[string range $line $at+1 end] * $scale}]]
+        }
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
 }
 
 proc save_stage {stage} {

@@ -129,6 +129,9 @@ set clock_ports {clk ring_clk}
 # Share of each slew limit that repairs keep in hand for the routed wires, in
 # percent
 set repair_slew_margin 20
+# Sign-off's slow corner has 12% more wire capacitance than the extraction
+# rules give, so load limits keep a margin beyond that
+set repair_cap_margin 20
 set tie_separation 0.5
 
 # Global routing, used for the congestion estimate after placement

@@ -157,12 +157,9 @@ foreach {x y} $sites {
     set inst [odb::dbInst_create $block $master ${prefix}_$short]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
-        continue
-      }
-      if {$name eq $spare_flop && [$iterm isClocked]} {
+      if {[$mterm getSigType] eq "CLOCK"} {
         $iterm connect $clock_net
-      } else {
+      } elseif {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
         $iterm connect [expr {$name eq $spare_flop ? $net_flop : $net_gates}]
       }
     }

@@ -26,22 +26,8 @@ foreach {corner sram_corner scale} $corners {
   }
 }
 read_db $views_db
-set tech [ord::get_db_tech]
 
-# Via resistance as the technology LEF gives it. The database holds the
-# per-cut values of the platform's estimates, ten times lower.
-set lef [open $tech_lef]
-set layer ""
-while {[gets $lef line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer [$tech findLayer $name]
-  } elseif {[regexp {^\s*END\s} $line]} {
-    set layer ""
-  } elseif {$layer ne "" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
-    $layer setResistance $ohms
-  }
-}
-close $lef
+use_lef_cut_resistance
 
 # Extraction
 set routed 0
@@ -57,39 +43,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 set nominal $views_dir/$design.nominal.spef
 write_spef $nominal
-
-# Each corner's copy, every capacitance scaled: net totals on *D_NET and
-# the values of the *CAP section, coupling included
-proc write_scaled_spef {source target scale} {
-  set in [open $source]
-  set out [open $target w]
-  fconfigure $in -buffersize 1048576
-  fconfigure $out -buffersize 1048576
-  set in_cap 0
-  while {[gets $in line] >= 0} {
-    switch -glob -- $line {
-      {\*D_NET *} {
-        set at [string last " " $line]
-        set line [string range $line 0 $at][format %.6g [expr {[string range $line $at+1 end] * $scale}]]
-      }
-      {\*CAP*} {
-        set in_cap 1
-      }
-      {\*CONN*} - {\*RES*} - {\*INDUC*} - {\*END*} {
-        set in_cap 0
-      }
-      {[0-9]*} {
-        if {$in_cap} {
-          set at [string last " " $line]
-          set line [string range $line 0 $at][format %.6g [expr {[string range $line $at+1 end] * $scale}]]
-        }
-      }
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-}
 
 foreach {corner sram_corner scale} $corners {
   set spef($corner) $views_dir/${design}_$corner.spef

@@ -84,8 +84,9 @@ awk -v table="$out/chains.sv" -v taps="$out/taps.sv" '
   }
 ' "$chains"
 
-# Every scan flop of the netlist must be on a chain
-flops=$(grep -c '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" || true)
+# Every scan flop of the netlist must be on a chain, apart from the spare
+# flops of the final layout, which stand unconnected with their inputs tied
+flops=$(grep '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" | grep -c -v '^ *sg13g2_sdf[a-z0-9_]* spare_' || true)
 listed=$(grep -v -e '^#' -e '^chain ' -e '^lockup ' -e '^ *$' "$chains" | wc -l)
 if [ "$flops" -ne "$listed" ]; then
   echo "scan: $netlist has $flops scan flops, $chains lists $listed"
