@@ -83,6 +83,18 @@ if {[ease_sram_delays func_slow detail_route] > 0} {
   global_route -end_incremental
 }
 
+# Slew and load on the extracted wires. The scan enable tree is constant
+# in every mode, so the timing repairs above pass it by, and its routed
+# wires can still break the slew limit.
+global_route -start_incremental
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+route_nets
+extract electrical
+
 set markers [markers_in $out_dir/drc.rpt]
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 puts "detail_route: $markers router markers, $antennas antenna violations after repair"
