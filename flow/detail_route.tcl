@@ -83,11 +83,18 @@ if {[ease_sram_delays func_slow detail_route] > 0} {
   global_route -end_incremental
 }
 
-# Slew and load on the extracted wires. The scan enable tree is constant
-# in every mode, so the timing repairs above pass it by, and its routed
-# wires can still break the slew limit.
+# Slew and load on the extracted wires. The scan enable and test mode are
+# held by case analysis in every mode, so the timer gives their trees no
+# slew and every repair passes them by, while sign-off reads their slew.
+# Case analysis is lifted for this repair; the extraction below reads the
+# constraints again.
 global_route -start_incremental
-repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set case_ports {scan_en test_mode}
+foreach {mode sdc} $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports $case_ports]
+}
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement
 global_connect
