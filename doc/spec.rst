@@ -289,14 +289,23 @@ every gated register shifts.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 095b3f3. The first layout runs called for three
-changes after the first full RTL, each on the evidence of a timing report:
-the trigger time loads one cycle after the loop, the matcher read-back is
-registered in each slice, and the acquisition flag is registered once and
-kept off the map address multiplexers (runs/placement-timing.rst). No later
-run, review or test has asked for another. A change from here on is an ECO:
-the frozen RTL and scripts stay as they are, and the change is a scripted
-stage on the routed database with its own sign-off configuration.
+The RTL was first frozen at commit 095b3f3. The first layout runs had called
+for three changes after the first full RTL, each on the evidence of a timing
+report: the trigger time loads one cycle after the loop, the matcher
+read-back is registered in each slice, and the acquisition flag is
+registered once and kept off the map address multiplexers
+(runs/placement-timing.rst).
+
+A second review of the plan (R11 to R15 in design_review.rst) then found
+that a marker held the timestamp of the group after its gap, so the entries
+before a long gap could not be dated. The layout had not been handed off, so
+the RTL was opened once more for that fault alone: commit 92ccd42 puts the
+timestamps of both sides of the gap in the marker, at the cost of 45
+registers. The other four cases needed no RTL change. The RTL is frozen
+again at that commit, and every layout run from W2 on is built from it. A
+change from here on is an ECO: the frozen RTL and scripts stay as they are,
+and the change is a scripted stage on the routed database with its own
+sign-off configuration.
 
 Hand-off
 --------

@@ -5,7 +5,9 @@ Each run that decided something, with its commit. Setup slack is at the
 slow corner in func (bist where it differs), hold is not judged before the
 clock tree, overflow is the global-route estimate in tracks, and area is the
 standard-cell area without the macros. Records: synthesis-size.rst,
-placement-timing.rst and first-signoff.rst.
+placement-timing.rst, first-signoff.rst and second-signoff.rst. From W2 on,
+overflow is that after the global route's repair, and runs/signoff.csv holds
+the figures that the last whole run recorded.
 
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 Run  Commit   Stage reached               WNS        TNS       Hold       Overflow  DRC  Area
@@ -20,6 +22,11 @@ P4   095b3f3  placement                   +0.406 ns  0         \-         10,338
 W1   6c63317  whole sign-off, filled GDS  -0.465 ns  -7.5 ns   +0.059 ns  129       0    909,350 um2
 F1   095b3f3  bench, coverage, mutants    \-         \-        \-         \-        \-   \-
 N1   095b3f3  netlist simulations         \-         \-        \-         \-        \-   \-
+S7   d9dd88f  synthesis, refrozen RTL     \-         \-        \-         \-        \-   611,689 um2
+W2   d9dd88f  whole sign-off, filled GDS  -0.359 ns  -2.4 ns   +0.055 ns  17        0    884,888 um2
+W3   d735ab6  whole sign-off, filled GDS  +0.044 ns  0         +0.078 ns  14        0    910,580 um2
+W5   5889323  whole sign-off, filled GDS  +0.044 ns  0         +0.078 ns  14        0    910,631 um2
+N2   5889323  final layout, own checks    \-         \-        \-         \-        \-   \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -30,3 +37,11 @@ caught. N1 is ``make sim-netlist`` on the placed and stitched netlist: the 16
 chains (11 of 422 and 5 of 423 flops) flush, no control output is unknown
 after reset, and the self-test passes on all 13 macros; each check fails on
 its bad input in ``make sim-cases``.
+
+S7 is the synthesis of the refrozen RTL (92ccd42, in merge d9dd88f): 33,087
+logic cells, 34,166 cells with 6,803 registers. W2 to W5 are whole sign-off
+runs (second-signoff.rst); a run W4 on 709c645 was stopped once its
+electrical check had failed as W3's did. N2 is ``make own-checks`` on the
+final layout of W5: the physical checks of flow/check_physical.tcl and the
+scan, four-state and self-test simulations of the final netlist, each with
+its bad inputs.

@@ -1,0 +1,18 @@
+name,figure,value
+tseq,bench_acquisition_end_ns,90174
+tseq,bench_acquisition_start_ns,55174
+tseq,bench_groups_per_cycle,1
+tseq,bench_trigger_latency_cycles,8
+tseq,cell_area_um2,910631
+tseq,core_area_um2,3.152e+06
+tseq,die_area_um2,3.24876e+06
+tseq,excepted_endpoints,680
+tseq,exceptions,19
+tseq,hold_slack_ns,0.077549
+tseq,max_delays_ns,7
+tseq,period_ns,7
+tseq,power_mw,203.651
+tseq,setup_slack_ns,0.043688
+tseq,synth_cells,34153
+tseq,timed_endpoints,52351
+tseq,wire_length_um,5.19522e+06
