@@ -3,12 +3,13 @@ tseq specification
 
 The trigger sequencer takes a group of eight 32-channel samples every core
 cycle from the front end's deserializer, turns each sample into an 8-bit event
-code, and steps a state machine of up to 16 states through all eight samples
-within that one cycle. The state reached after each sample decides which
-samples are stored, when the trigger goes out and when acquisition stops.
-After a stop the capture buffer drains over a 288-bit valid/ready link to the
-chip's serializers. A register ring on its own 25 MHz clock loads the
-configuration while the sequencer is idle and starts the memory self-test.
+code, and steps a state machine of up to 16 states (10 in this build) through
+all eight samples within that one cycle. The state reached after each sample
+decides which samples are stored, when the trigger goes out and when
+acquisition stops. After a stop the capture buffer drains over a 288-bit
+valid/ready link to the chip's serializers. A register ring on its own 25 MHz
+clock loads the configuration while the sequencer is idle and starts the
+memory self-test.
 
 The block is one flat level, ``tseq``, on IHP SG13G2 with 13 SRAM macros.
 What the user sees at its ports and registers is in interface.rst, which is
@@ -22,20 +23,19 @@ Operation
 Each channel slice compares one channel of all eight samples with eight
 matchers. The 64 event bits are AND trees across the 32 slices, giving one
 8-bit code per sample. Sample i addresses the map SRAM of lane i. A map entry
-holds, for that event code, the next state for each of the 16 states, so the
-lane's read word is a complete state-transition function ``M_i`` for its
-sample.
+holds, for that event code, the next state for each state, so the lane's read
+word is a complete state-transition function ``M_i`` for its sample.
 
-Three levels of a Kogge-Stone prefix network then compose the eight
-functions, so ``P_i = M_i after ... after M_0`` for every i. A composition
-``h = g after f`` is ``h[s] = g[f[s]]`` for each of the 16 states s: sixteen
-4-bit 16:1 multiplexers. Seven, six and four compositions make up the three
-levels, 17 in all. The state register closes the only loop. In one cycle it
-selects ``P_i[S]`` in all eight lanes to get the state after each sample, looks
-up the actions of those states, and loads ``P_7[S]``, or the timeout target,
-as the state for the next group. The map read and the composition run ahead
-of the loop, so the loop stays a few multiplexer levels deep and the block
-takes a new group every cycle whatever the state count.
+Three levels of a Kogge-Stone prefix network then compose the eight functions,
+so ``P_i = M_i after ... after M_0`` for every i. A composition ``h = g after
+f`` is ``h[s] = g[f[s]]`` for each state s. With the 10 states of this build
+that is ten 4-bit 10:1 multiplexers. Seven, six and four compositions make up
+the three levels, 17 in all. The state register closes the only loop. In one
+cycle it selects ``P_i[S]`` in all eight lanes to get the state after each
+sample, looks up the actions of those states, and loads ``P_7[S]``, or the
+timeout target, as the state for the next group. The map read and the
+composition run ahead of the loop, so the loop stays a few multiplexer levels
+deep and the block takes a new group every cycle whatever the state count.
 
 A group with a stored sample becomes one buffer entry of 288 bits: the eight
 samples and an entry word with the valid mask and the number of groups since
@@ -122,7 +122,7 @@ wrappers                          ``tseq_sram_256x64``, ``tseq_sram_256x32``,
 
 The configuration sits where it is used. Each channel slice holds its own 24
 matcher bits, so no configuration bit leaves its slice, and the state core
-holds the 16 actions, timeouts and targets and the start state. The register
+holds the action, timeout and target of each state and the start state. The register
 block in the core clock domain decodes ring accesses into a configuration
 bus, runs the sequencer states and holds the status.
 
@@ -277,14 +277,13 @@ more than 150 um from a group.
 Test
 ----
 
-Sixteen full-scan chains of about 450 flops are stitched by location after
-global placement and balanced within one flop. A chain that changes clock
-domain gets a lockup latch (``sg13g2_dllrq_1`` with its reset tied off) at the
-change, as "RTL to GDS: DFT. Scan, BIST, ATPG" describes in section 2.3
-(lockup latches for clock skew and hold), and no chain ends on a
-synchronizer's first stage.
-Clock gates are ``sg13g2_slgcp_1``, whose test enable takes ``scan_en``, so
-every gated register shifts.
+Sixteen full-scan chains (13 of 425 flops and 3 of 426) are stitched by
+location after global placement and balanced within one flop. A chain that
+changes clock domain gets a lockup latch (``sg13g2_dllrq_1`` with its reset
+tied off) at the change, as "RTL to GDS: DFT. Scan, BIST, ATPG" describes in
+section 2.3 (lockup latches for clock skew and hold), and no chain ends on a
+synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1``, whose test
+enable takes ``scan_en``, so every gated register shifts.
 
 RTL freeze
 ----------
@@ -302,10 +301,14 @@ before a long gap could not be dated. The layout had not been handed off, so
 the RTL was opened once more for that fault alone: commit 92ccd42 puts the
 timestamps of both sides of the gap in the marker, at the cost of 45
 registers. The other four cases needed no RTL change. The RTL is frozen
-again at that commit, and every layout run from W2 on is built from it. A
-change from here on is an ECO: the frozen RTL and scripts stay as they are,
-and the change is a scripted stage on the routed database with its own
-sign-off configuration.
+again at that commit, and every layout run from W2 on is built from it.
+
+After the freeze an RTL change needs a reason from a timing report, a review
+or a failing test. The layout scripts go on changing for closure, and the
+outline stays as the limits fix it (a die of at most 3,250,000 um2). Only a
+change that is asked for as an ECO becomes a scripted stage on the frozen
+database, with its own sign-off configuration, so that make still rebuilds
+that database from the frozen RTL and scripts.
 
 Hand-off
 --------
