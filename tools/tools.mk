@@ -5,7 +5,10 @@ SYNTH    ?= gatesyn
 PNR      ?= laypnr
 SIM      ?= poppy
 EQUIV    ?= eqcheck
-THREADS  ?= 4
+# Placement, tree, repair and routing give another layout on another thread
+# count, so the count that built the signed-off layout is pinned here and an
+# environment variable can't change it. Only make's command line overrides it.
+THREADS  = 8
 
 include tools/synth.mk
 include tools/layout.mk
