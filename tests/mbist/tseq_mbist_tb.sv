@@ -2,13 +2,19 @@
 
 `timescale 1ns/1ps
 
-// Self-test accesses per macro, counted at its pins
+// Self-test accesses and functional enables per macro, seen at its pins
 package tseq_mbist_count;
-  int writes [string];
-  int reads [string];
+  int      writes [string];
+  int      reads [string];
+  int      men_checked [string];
+  int      men_not_low [string];
+  realtime men_first [string];
+  int      men_outside [string];
 endpackage
 
 module tseq_mbist_watch (
+  input logic A_CLK,
+  input logic A_MEN,
   input logic A_BIST_CLK,
   input logic A_BIST_EN,
   input logic A_BIST_MEN,
@@ -22,6 +28,9 @@ module tseq_mbist_watch (
     name = $sformatf("%m");
     tseq_mbist_count::writes[name] = 0;
     tseq_mbist_count::reads[name] = 0;
+    tseq_mbist_count::men_checked[name] = 0;
+    tseq_mbist_count::men_not_low[name] = 0;
+    tseq_mbist_count::men_outside[name] = 0;
   end
 
   always @(posedge A_BIST_CLK) begin
@@ -30,6 +39,38 @@ module tseq_mbist_watch (
         tseq_mbist_count::writes[name]++;
       else if (A_BIST_REN === 1'b1)
         tseq_mbist_count::reads[name]++;
+    end
+  end
+
+  // Functional enable around the self-test
+  // The bist timing mode holds A_MEN at 0, so it must be 0, not X, from
+  // MARGIN cycles before A_BIST_EN rises to MARGIN cycles after it falls.
+  // Each mid-cycle sample is judged MARGIN cycles late, once the enables on
+  // both sides of it are known.
+  localparam int MARGIN = 4;
+
+  logic [2*MARGIN:0] bist_near = '0;
+  logic              men_late [MARGIN+1];
+  realtime           men_time [MARGIN+1];
+
+  always @(negedge A_CLK) begin
+    bist_near = {bist_near[2*MARGIN-1:0], A_BIST_EN === 1'b1};
+    for (int k = MARGIN; k > 0; k--) begin
+      men_late[k] = men_late[k-1];
+      men_time[k] = men_time[k-1];
+    end
+    men_late[0] = A_MEN;
+    men_time[0] = $realtime;
+
+    if (bist_near != 0) begin
+      tseq_mbist_count::men_checked[name]++;
+      if (men_late[MARGIN] !== 1'b0) begin
+        if (tseq_mbist_count::men_not_low[name] == 0)
+          tseq_mbist_count::men_first[name] = men_time[MARGIN];
+        tseq_mbist_count::men_not_low[name]++;
+      end
+    end else if (men_late[MARGIN] === 1'b1) begin
+      tseq_mbist_count::men_outside[name]++;
     end
   end
 
@@ -48,7 +89,9 @@ module tseq_mbist_tb;
   localparam bit [7:0] REG_ID      = 8'h00;
   localparam bit [7:0] REG_COMMAND = 8'h01;
   localparam bit [7:0] REG_STATUS  = 8'h02;
+  localparam bit [7:0] REG_START   = 8'h05;
   localparam int       DONE        = 1;
+  localparam int       REFUSED     = 2;
   localparam int       TESTING     = 4;
 
   logic         clk = 0;
@@ -58,6 +101,8 @@ module tseq_mbist_tb;
   logic [15:0]  ring_in_data = '0;
   logic         ring_in_valid = 0;
   logic         ring_in_first = 0;
+  logic [255:0] smp_data = '0;
+  logic         smp_valid = 0;
   wire  [287:0] cap_data;
   wire          cap_valid;
   wire          trig_out;
@@ -70,8 +115,8 @@ module tseq_mbist_tb;
   tseq dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .smp_data       (256'd0),
-    .smp_valid      (1'b0),
+    .smp_data       (smp_data),
+    .smp_valid      (smp_valid),
     .cap_data       (cap_data),
     .cap_valid      (cap_valid),
     .cap_ready      (1'b1),
@@ -112,7 +157,8 @@ module tseq_mbist_tb;
   // Ring host: one word a ring cycle, and the node's copy one cycle later
 
   task automatic ring_access(input bit write, input bit [15:0] address, input bit [63:0] data,
-                             input int words, output bit [63:0] rdata, output logic [15:0] status);
+                             input int words, output bit [63:0] rdata, output logic [15:0] status,
+                             input int code = DONE, input int state = -1);
     int length;
     length = words + 11;
     rdata = '0;
@@ -136,7 +182,7 @@ module tseq_mbist_tb;
       else
         ring_in_data = '0;
     end
-    if ($isunknown(status) || status[2:0] != DONE)
+    if ($isunknown(status) || status[2:0] != code || (state >= 0 && status[6:4] != state))
       report($sformatf("%s of %04h: status word %h", write ? "write" : "read", address, status));
   endtask
 
@@ -144,6 +190,18 @@ module tseq_mbist_tb;
     logic [15:0] status;
     ring_access(0, {8'h00, index}, '0, 4, value, status);
   endtask
+
+  function automatic bit [15:0] map_address(int lane, bit [7:0] entry);
+    return {5'b10000, 3'(lane), entry};
+  endfunction
+
+  // Samples arrive in every cycle while the self-test runs
+  bit sampling = 0;
+
+  always @(negedge clk) begin
+    smp_valid <= sampling;
+    smp_data  <= sampling ? {8{$urandom}} : '0;
+  end
 
   function automatic string macro_name(int bit_index);
     if (bit_index < 8)
@@ -153,12 +211,26 @@ module tseq_mbist_tb;
     return "entry macro";
   endfunction
 
+  // The same names from a watch's instance path
+  function automatic string macro_of(string path);
+    for (int i = 0; i + 8 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "g_lane[")
+        return {"map lane ", path.substr(i + 7, i + 7)};
+      if (path.substr(i, i + 6) == "g_word[")
+        return {"capture word ", path.substr(i + 7, i + 7)};
+      if (path.substr(i, i + 6) == "u_entry")
+        return "entry macro";
+    end
+    return path;
+  endfunction
+
   initial begin
     bit [63:0]   value;
     bit [63:0]   rdata;
     logic [15:0] status;
     int          polls;
     int          counted;
+    int          least;
     realtime     started;
 
     // Resets
@@ -176,14 +248,34 @@ module tseq_mbist_tb;
     // Start, then poll STATUS until the sequencer leaves testing
     started = $realtime;
     ring_access(1, {8'h00, REG_COMMAND}, 64'h8, 1, rdata, status);
+
+    // Requests that would enable a functional port, refused while testing
+    sampling = 1;
+    ring_access(1, {8'h00, REG_COMMAND}, 64'h1, 1, rdata, status, REFUSED, TESTING);
+    ring_access(1, {8'h00, REG_COMMAND}, 64'h8, 1, rdata, status, REFUSED, TESTING);
+    ring_access(1, {8'h00, REG_COMMAND}, 64'h2, 1, rdata, status, DONE, TESTING);
+    ring_access(1, {8'h00, REG_START}, 64'h1, 1, rdata, status, REFUSED, TESTING);
+    for (int lane = 0; lane < 8; lane++) begin
+      ring_access(1, map_address(lane, 8'(lane)), '1, 4, rdata, status, REFUSED, TESTING);
+      ring_access(0, map_address(lane, 8'(lane)), '0, 4, rdata, status, REFUSED, TESTING);
+    end
+
     polls = 0;
     do begin
       repeat (150) @(negedge clk);
       read_register(REG_STATUS, value);
       polls++;
     end while (value[2:0] == TESTING && polls < 100);
+    sampling = 0;
     $display("NOTE self-test ended after about %0d cycles, STATUS %h",
              int'(($realtime - started) / (2 * CLK_HALF)), value);
+
+    // Every map reads back the test data through its functional port
+    for (int lane = 0; lane < 8; lane++) begin
+      ring_access(0, map_address(lane, 8'h00), '0, 4, rdata, status, DONE, 0);
+      if (rdata != 64'h5555_5555_5555_5555)
+        report($sformatf("map lane %0d entry 0 reads %h after the self-test", lane, rdata));
+    end
 
     if (value[2:0] != 0)
       report($sformatf("sequencer in state %0d after the self-test", value[2:0]));
@@ -209,6 +301,28 @@ module tseq_mbist_tb;
       report($sformatf("%0d macros in the netlist, expected %0d", counted, MACROS));
     else
       $display("NOTE %0d macros with %0d self-test writes and reads each", counted, PASSES);
+
+    // Functional enables low around the self-test. The map reads after it
+    // must show at every map's A_MEN, so that the watch is known to follow
+    // the pin.
+    least = -1;
+    foreach (tseq_mbist_count::men_checked[name]) begin
+      string macro;
+      macro = macro_of(name);
+      if (tseq_mbist_count::men_checked[name] == 0)
+        report($sformatf("%s: A_MEN checked in no cycle around the self-test", macro));
+      else if (tseq_mbist_count::men_not_low[name] != 0)
+        report($sformatf("%s: A_MEN not low in %0d of %0d cycles around the self-test, first at %0.1f ns",
+                         macro, tseq_mbist_count::men_not_low[name], tseq_mbist_count::men_checked[name],
+                         tseq_mbist_count::men_first[name]));
+      if (macro.substr(0, 7) == "map lane" && tseq_mbist_count::men_outside[name] == 0)
+        report($sformatf("%s: A_MEN never high for the map reads after the self-test", macro));
+      if (least < 0 || tseq_mbist_count::men_checked[name] < least)
+        least = tseq_mbist_count::men_checked[name];
+    end
+    if (errors == 0)
+      $display("NOTE A_MEN low at all %0d macros in at least %0d cycles each around the self-test",
+               counted, least);
 
     if (errors == 0) begin
       $display("MBIST PASS");
