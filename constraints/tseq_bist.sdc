@@ -17,12 +17,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Self-test port only
-# The memories' Liberty gives A_BIST_EN no arc and names it in no condition,
-# so holding it would change nothing. The port checks are conditional on
-# A_MEN and A_BIST_MEN instead. While the self-test runs, acquisition and
-# map access are refused, so every functional A_MEN stays low and only the
-# A_BIST_* checks apply. Functional mode keeps both ports checked, because
-# the layout repairs against that mode alone.
+# The memories' port checks are conditional on A_MEN and A_BIST_MEN, while
+# A_BIST_EN has no arc, so the functional port is switched off at A_MEN. The
+# self-test bench tests/mbist/tseq_mbist_tb.sv, run by make sim-netlist, fails
+# if any A_MEN is not low from just before A_BIST_EN rises to just after it
+# falls. Functional mode keeps both ports checked, because the layout repairs
+# against that mode alone.
 set_case_analysis 0 [get_pins -hierarchical */A_MEN]
 
 # Board drivers and loads
