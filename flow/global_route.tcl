@@ -181,12 +181,19 @@ check_placement -verbose -report_file_name $out_dir/check_placement.rpt
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes a congestion report only when some gcell edge is over
+# capacity, so an old report is removed first and a missing one means none
+file delete -force $out_dir/congestion.rpt $out_dir/congestion_repair.rpt
 global_route -congestion_iterations $grt_congestion_iterations -allow_congestion \
   -guide_file $out_dir/$design.guide -congestion_report_file $out_dir/congestion.rpt
 
 # Overflow, summed over the gcell edges of the congestion report
 proc overflow_of {report} {
   set total 0
+  if {![file exists $report]} {
+    puts "global_route: no gcell edge over capacity, so no [file tail $report]"
+    return 0
+  }
   set file [open $report]
   while {[gets $file line] >= 0} {
     if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {

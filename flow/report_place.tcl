@@ -160,8 +160,14 @@ note [format "cells      %d, %.0f um2, utilization %.1f%% of %.0f um2 (core less
 
 # Global route with the routing stage's adjustments
 source flow/routing_layers.tcl
+# The router writes a congestion report only when some gcell edge is over
+# capacity, so an old report is removed first
+file delete -force $out_dir/congestion.rpt
 global_route -allow_congestion -verbose -guide_file $out_dir/$design.guide \
   -congestion_report_file $out_dir/congestion.rpt
+if {![file exists $out_dir/congestion.rpt]} {
+  close [open $out_dir/congestion.rpt w]
+}
 
 # Wires crossing horizontal cuts at every gcell edge, per region, on the
 # vertical layers, from the guides. A horizontal cut through the west strip
