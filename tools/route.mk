@@ -57,7 +57,29 @@ $(BUILD)/final/tseq.png: flow/image.tcl $(BUILD)/final/tseq.odb
 	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $< > $(@D)/image.log 2>&1 \
 		|| { tail -20 $(@D)/image.log; exit 1; }
 
-.PHONY: spares cts global-route detail-route final gds final-image check-physical check-physical-cases
+# Floorplan picture of the final layout for the README, drawn by KLayout
+# from the DEF without the signal routing. FINAL_DEF may name another
+# build's layout; IMAGE_RUN names the run that made it, and the README's
+# copy needs it.
+FINAL_DEF ?= $(BUILD)/final/tseq.def
+IMAGE_RUN ?=
+
+$(BUILD)/final/tseq.def: $(BUILD)/final/tseq.odb ;
+
+define floorplan_image
+	@mkdir -p $(BUILD)/final
+	@start=$$(date +%s); \
+	$(KLAYOUT) -b -r flow/floorplan_image.py -rd def_file=$(FINAL_DEF) -rd out=$(BUILD)/final/tseq_floorplan.png \
+		$(if $(IMAGE_RUN),-rd run=$(IMAGE_RUN)) > $(BUILD)/final/floorplan_image.log 2>&1 \
+		|| { tail -20 $(BUILD)/final/floorplan_image.log; exit 1; }; \
+	echo "floorplan image: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/final/runtime.txt
+	@grep -h '^floorplan_image:' $(BUILD)/final/floorplan_image.log
+endef
+
+$(BUILD)/final/tseq_floorplan.png: flow/floorplan_image.py $(FINAL_DEF)
+	$(floorplan_image)
+
+.PHONY: spares cts global-route detail-route final gds final-image readme-image check-physical check-physical-cases
 
 spares: $(BUILD)/spares/tseq.odb
 
@@ -71,7 +93,13 @@ final: $(BUILD)/final/tseq.odb
 
 gds: $(BUILD)/final/tseq.gds
 
-final-image: $(BUILD)/final/tseq.png
+final-image: $(BUILD)/final/tseq.png $(BUILD)/final/tseq_floorplan.png
+
+# Drawn again every time, since the run's name is not a prerequisite
+readme-image: flow/floorplan_image.py $(FINAL_DEF)
+	$(if $(IMAGE_RUN),,$(error readme-image needs IMAGE_RUN, the run that made $(FINAL_DEF)))
+	$(floorplan_image)
+	cp $(BUILD)/final/tseq_floorplan.png doc/tseq.png
 
 # The project's own measurements of the final layout
 check-physical: $(BUILD)/final/tseq.odb
