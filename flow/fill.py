@@ -1,6 +1,16 @@
 # Metal and active fill in the top cell, to the kit's density rules
 # klayout -b -r flow/fill.py -rd in_file=IN.gds -rd out=OUT.gds
+import sys
+
 import pya
+
+
+# KLayout exits with 0 on a SystemExit that carries a message, so a failure
+# writes its message and exits with a code
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
 
 layout = pya.Layout()
 layout.read(in_file)
@@ -164,7 +174,7 @@ for layer, (name, target, sizes, space, width) in layers.items():
         status = 1
 
 if len(layout.top_cells()) != 1:
-    raise SystemExit("fill: the layout has more than one top cell")
+    fail("fill: the layout has more than one top cell")
 layout.write(out)
 if status:
-    raise SystemExit("fill: a layer stays under the kit's density")
+    fail("fill: a layer stays under the kit's density")

@@ -5,6 +5,14 @@ import sys
 
 import pya
 
+
+# KLayout exits with 0 on a SystemExit that carries a message, so a failure
+# writes its message and exits with a code
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
+
 pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 masters = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
@@ -43,7 +51,7 @@ for path in layouts:
             cell.copy_tree(source.cell(name))
             filled.add(name)
 if placed - filled:
-    sys.exit("gds: no layout for " + ", ".join(sorted(placed - filled)))
+    fail("gds: no layout for " + ", ".join(sorted(placed - filled)))
 
 layout.write(out)
 print("gds: %d masters from the kit's layouts, top cell %s" % (len(filled), top.name))
