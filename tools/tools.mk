@@ -12,3 +12,4 @@ include tools/layout.mk
 include tools/route.mk
 include tools/sim.mk
 include tools/views.mk
+include tools/paths.mk
