@@ -1897,6 +1897,7 @@ module tseq_tb;
 
       test_request_reset();
       test_map_reset();
+      test_acquiring_reset();
     endtask
 
     // Arm met by a short core reset after the core ran it and before the
@@ -1960,6 +1961,42 @@ module tseq_tb;
       foreach (codes[k])
         $write(" %0d", codes[k]);
       $display("");
+    endtask
+
+    // Core reset while acquiring, with a read up at the core. The pulse falls
+    // between two clock edges, so the core leaves reset two edges later and
+    // finds the request up in its first cycle: error, from idle.
+    task test_acquiring_reset();
+      ring_frame frame;
+      realtime   raised;
+
+      arm();
+      frame = push_frame(NODE_ID, 1, 4, reg_address(REG_STATUS), '0);
+      while (frame.start_time == FOREVER)
+        @(negedge ring_clk);
+
+      // The node raises the request at the second rising ring edge after the
+      // start word, and the core needs three edges to take it
+      raised = frame.start_time + 60.0;
+      if (raised + 1.0 > $realtime)
+        #(raised + 1.0 - $realtime);
+      @(negedge clk);
+      #0.5;
+      core_reset_now();
+      #(period_ns / 2.0 - 1.0);
+      set_core_reset(1);
+      core_in_reset = 0;
+      reset_tail = 10;
+
+      ring_wait(frame);
+      if (!frame.complete)
+        return;
+      if (frame.status[2:0] != ERROR)
+        fail($sformatf("read met by a core reset in acquisition: status code %0d, expected error", frame.status[2:0]));
+      else if (frame.status[6:4] != IDLE)
+        fail($sformatf("read met by a core reset in acquisition: error from %s, expected idle", state_name(frame.status[6:4])));
+      else
+        check_status(frame, ERROR, "read met by a core reset in acquisition");
     endtask
 
     // A core reset around a map write, maps loaded again, then an acquisition
