@@ -294,9 +294,11 @@ Their effects:
 - abort in acquiring or flushing goes to idle without a drain. In draining,
   no further entry is read; the entries already in the link stage (at most 4)
   are still transferred in order, and idle follows. An entry on ``cap_data``
-  is never withdrawn, and the next arm starts with an empty link. In testing the self-test
-  winds down through its guard cycle, sets aborted and goes to idle. In idle
-  it has no effect.
+  is never withdrawn, and the next arm starts with an empty link. In testing
+  the self-test winds down through its guard cycle, sets aborted and goes to
+  idle. An abort that arrives after the last test operation has been issued
+  no longer stops anything, and the test ends with done. In idle it has no
+  effect.
 - self-test start clears the self-test flags and enters testing.
 
 A write to a read-only register, or COMMAND with other than one bit set, is
