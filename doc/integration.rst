@@ -454,6 +454,20 @@ take the SRAM layouts and abstracts of the kit. The netlist simulations of
 the self-test use the simulation model of the kit, which does not show the
 guard cycles around a change of ``A_BIST_EN`` (runs/second-signoff.rst).
 
+The views were read back once as the chip will read them (run V1,
+runs/views-read.rst, ``make views-check``). The layout tool read the LEF and
+each corner's Liberty model under a top of one ``tseq`` and timed its ports
+under the budgets of this page, moved by the mean clock arrival of the
+Clocks table since the top has no tree of the block's. Every port group
+agreed with the block's own timing of the same layout to within the offset
+of the reference register (0.10 ns at the slow corner) and 0.05 ns more.
+Two figures of the model must not be used. The resets read 1.9 ns better
+in the model than in the block at the slow corner, because the block times
+them by a maximum delay that ignores clock latency, and the model's arcs
+already subtract the insertion delay. Paths inside the block appear in the
+model only as its minimum period. KLayout found the outline and all 645
+pin shapes of the LEF, with their labels, in the filled GDS.
+
 Known limits and open items
 ---------------------------
 
@@ -461,6 +475,8 @@ Known limits and open items
 - W5 ran the main and density DRC rules of the kit. The extra rules were left
   out, as at a release, and run separately with signoff/tseq-extra.toml.
 - Workload power and drop were measured at the typical corner only.
+- The Liberty model's reset arcs are optimistic (see Views); reset timing
+  at the chip needs the netlist and the SPEF.
 - The Liberty model covers the functional mode only. Shift and self-test
   timing at the chip needs the netlist, the SPEF and the shift or bist SDC.
 - The scan chains were checked by flush simulations of the final netlist
