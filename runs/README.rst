@@ -5,7 +5,8 @@ Each run that decided something, with its commit. Setup slack is at the
 slow corner in func (bist where it differs), hold is not judged before the
 clock tree, overflow is the global-route estimate in tracks, and area is the
 standard-cell area without the macros. Records: synthesis-size.rst,
-placement-timing.rst, first-signoff.rst and second-signoff.rst. From W2 on,
+placement-timing.rst, first-signoff.rst, second-signoff.rst, extra-drc.rst,
+views-read.rst and clean-rebuild.rst. From W2 on,
 overflow is that after the global route's repair, and runs/signoff.csv holds
 the figures that the last whole run recorded.
 
@@ -27,6 +28,11 @@ W2   d9dd88f  whole sign-off, filled GDS  -0.359 ns  -2.4 ns   +0.055 ns  17    
 W3   d735ab6  whole sign-off, filled GDS  +0.044 ns  0         +0.078 ns  14        0    910,580 um2
 W5   5889323  whole sign-off, filled GDS  +0.044 ns  0         +0.078 ns  14        0    910,631 um2
 N2   5889323  final layout, own checks    \-         \-        \-         \-        \-   \-
+X1   57f2743  extra DRC rules, W5 layout  \-         \-        \-         \-        0    \-
+F2   d6691de  bench, coverage, mutants    \-         \-        \-         \-        \-   \-
+V1   88a557a  views read back, W5 layout  \-         \-        \-         \-        \-   \-
+W6   b63e305  clean rebuild, sign-off     +0.044 ns  0         +0.078 ns  14        0    910,631 um2
+T1   bee00c5  worst paths, W6 layout      +0.044 ns  \-        +0.078 ns  \-        \-   \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -45,3 +51,15 @@ electrical check had failed as W3's did. N2 is ``make own-checks`` on the
 final layout of W5: the physical checks of flow/check_physical.tcl and the
 scan, four-state and self-test simulations of the final netlist, each with
 its bad inputs.
+
+X1 runs the kit's extra DRC rules, which sign-off leaves out, with
+signoff/tseq-extra.toml on W5's layout: 862 rules, no marker
+(extra-drc.rst). F2 is the bench group (``signoff run --only
+lock,design,bench,coverage,mutants``) after a bench run that resets the
+core during acquisition with a read up at the core: 12 runs pass, coverage
+as before, 27 of 30 mutants and 19 of 20 control mutants caught. V1 reads
+the hand-off views of W5's layout as chip assembly would (views-read.rst).
+W6 is ``make signoff`` in a fresh clone with an empty build folder at the
+pinned thread count: the same layout as W5, byte for byte in its DEF, and
+SIGNOFF PASS with the same figures (clean-rebuild.rst). T1 is ``make
+worst-paths`` on W6's database and parasitics.

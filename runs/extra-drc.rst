@@ -1,0 +1,30 @@
+The kit's extra DRC rules
+=========================
+
+Sign-off leaves the kit's extra DRC rules out (``decks.extra_rules`` false in
+signoff/tseq.toml), as a release of a block this size does, because they run
+for most of an hour. Run X1 ran them once, with the main and density rules,
+through signoff/tseq-extra.toml, which shares everything else with the
+sign-off configuration:
+
+::
+
+   signoff run signoff/tseq-extra.toml --only drc --out build/signoff/tseq-extra
+
+X1 ran at commit 57f2743 on the final layout of W5 (build of 5889323). The
+DEF that it read (sha256 618950b8...) is byte for byte the one that the
+clean rebuild W6 made, and W6's filled GDS differs from W5's only in the
+date fields of the library and structure headers (compared record by record: 11,207,798 records, 359 headers apart).
+
+=================================  =========  ========
+Item                               Result     Time
+=================================  =========  ========
+GDS against the database           0 missing  \-
+rule decks, 862 rules with density 0 markers  2,935 s
+=================================  =========  ========
+
+The deck's own summaries agree: every part of the extra rules ends with
+"Number of DRC errors for maximum rule set: 0", the longest (extra0) after
+2,309 s on one core. The SRAMs are the kit's and were checked as black boxes,
+as in every sign-off run. No marker class needed a fix in the layout
+scripts.
