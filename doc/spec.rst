@@ -313,5 +313,7 @@ that database from the frozen RTL and scripts.
 Hand-off
 --------
 
-``make`` builds the filled GDS, the LEF abstract, Liberty for each corner, the
-netlist, the SPEF and the SDC of each mode.
+``make gds views`` builds the filled GDS, the LEF abstract, Liberty for each
+corner, the netlist, the SPEF and the SDC of each mode. doc/integration.rst
+describes them for chip assembly, and ``make views-check`` reads them back as
+the chip will.
