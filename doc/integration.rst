@@ -10,16 +10,18 @@ edges, at the places fixed by the power plan of the chip. The block needs
 ``clk`` at 7.0 ns and ``ring_clk`` at 40 ns, both balanced to its mean clock
 arrival.
 
-Every figure on this page names the run that made it. W5 is the whole
-sign-off run of commit 5889323 (runs/README.rst), and its views were written
-from the same final database by ``make views``. Layout and view files named
-below are in build/tseq.
+Every figure on this page names the run that made it. W7 is ``make
+signoff`` of release 1.0 (commit a5990b9) in a fresh clone, which built the
+layout, wrote the views from its final database by ``make views`` and
+signed it off (runs/README.rst). Its layout is byte for byte that of the
+earlier runs W5 and W6. Layout and view files named below are in
+build/tseq.
 
 Outline and pins
 ----------------
 
 The die is 1,471.68 x 2,207.52 um (3.249 mm2), with a core of 1,447.68 x
-2,177.28 um (W5). The block is placed in orientation N. The LEF declares no
+2,177.28 um (W7). The block is placed in orientation N. The LEF declares no
 symmetry, and a placer keeps it as drawn. Note that a mirror about the
 vertical axis would put the VSS taps where the power plan has VDD.
 
@@ -36,8 +38,8 @@ centres, measured from the south-west corner of the die.
      - Ports, in order
      - Layer
      - Pins
-     - Span (W5)
-     - Pitch (W5)
+     - Span (W7)
+     - Pitch (W7)
    * - west, south to north
      - ``smp_data`` channel-major, first the eight samples of channel 0
        (``smp_data[0]``, ``[32]``, ``[64]`` up to ``[224]``), then channel
@@ -72,7 +74,7 @@ centres, measured from the south-west corner of the die.
 
 ``clk`` is at y = 1,103.76 um on the west edge, between ``smp_valid``
 (1,095.36 um) and ``rst_n`` (1,112.16 um), and ``ring_clk`` at x = 1,066.56
-um on the north edge (W5). The samples are channel-major because the
+um on the north edge (W7). The samples are channel-major because the
 matchers of one channel sit in one slice along the west edge (doc/spec.rst,
 Floorplan). The wiring from the deserializer has to deliver them in that
 order.
@@ -89,11 +91,11 @@ the taps.
 Layer      Inside the block
 =========  ====================================================================
 Metal1     cell pins and supply rails 0.44 um wide along the rows
-Metal2     signal routing (864 mm, W5)
-Metal3     signal routing (1,545 mm, W5)
-Metal4     signal routing (1,473 mm, W5), except over the SRAMs, which
+Metal2     signal routing (864 mm, W7)
+Metal3     signal routing (1,545 mm, W7)
+Metal4     signal routing (1,473 mm, W7), except over the SRAMs, which
            block Metal1 to Metal4 over their area
-Metal5     signal routing (1,313 mm, W5), the only layer across the macro
+Metal5     signal routing (1,313 mm, W7), the only layer across the macro
            column, and supply straps 2 um wide every 40 um over the macros
 TopMetal1  supply straps 12 um wide running north to south, VDD and VSS
            alternating, 98.12 um apart for each net
@@ -115,9 +117,9 @@ the north and on the south edge. The array supply of the SRAMs
 =====  ===================================================  =========  ===
 Net    Tap centres, x (um)                                  Edges      Run
 =====  ===================================================  =========  ===
-VDD    73.53, 367.89, 662.25, 956.61, 1,250.97              north and  W5
+VDD    73.53, 367.89, 662.25, 956.61, 1,250.97              north and  W7
                                                             south
-VSS    220.71, 515.07, 809.43, 1,103.79, 1,398.15           north and  W5
+VSS    220.71, 515.07, 809.43, 1,103.79, 1,398.15           north and  W7
                                                             south
 =====  ===================================================  =========  ===
 
@@ -129,13 +131,13 @@ Sign-off measures power at the typical corner only.
 ===============  ==============  ===
 Corner           Workload power  Run
 ===============  ==============  ===
-typ_1p20V_25C    203.7 mW        W5
+typ_1p20V_25C    203.7 mW        W7
 slow_1p08V_125C  not measured    \-
 fast_1p32V_m40C  not measured    \-
 ===============  ==============  ===
 
 Of the 203.7 mW the 13 macros take 100.8 mW, the clock network 20.8 mW, the
-registers 64.1 mW and the logic 18.0 mW, and leakage is 0.02 mW (W5). The
+registers 64.1 mW and the logic 18.0 mW, and leakage is 0.02 mW (W7). The
 activity comes from a simulation without cell delays, and glitches are not
 counted.
 
@@ -151,8 +153,8 @@ power by the same rule, multiplying it by 1.25.
 ====  ================  ===================  =====  ===============  ===
 Rail  Drop at 203.7 mW  At 254.6 mW (1.25x)  Limit  Worst point, um  Run
 ====  ================  ===================  =====  ===============  ===
-VDD   0.96% (11.5 mV)   1.20% (14.4 mV)      2%     20.6, 1,122.5    W5
-VSS   1.05% (12.6 mV)   1.31% (15.7 mV)      2%     16.8, 672.6      W5
+VDD   0.96% (11.5 mV)   1.20% (14.4 mV)      2%     20.6, 1,122.5    W7
+VSS   1.05% (12.6 mV)   1.31% (15.7 mV)      2%     16.8, 672.6      W7
 ====  ================  ===================  =====  ===============  ===
 
 Both rails meet the 2%. The drop was read at the typical corner (1.20 V),
@@ -176,26 +178,26 @@ covered all three corners, and no separate timing run was needed.
 Clock     Corner           Mean      Port registers        Liberty clock     Run
                                                            tree arcs
 ========  ===============  ========  ====================  ================  ===
-clk       slow_1p08V_125C  2.022 ns  1.945 to 2.119 ns     1.38 to 2.22 ns   W5
-clk       typ_1p20V_25C    1.280 ns  1.220 to 1.345 ns     0.90 to 1.45 ns   W5
-clk       fast_1p32V_m40C  0.855 ns  0.806 to 0.896 ns     0.62 to 1.00 ns   W5
-ring_clk  slow_1p08V_125C  1.981 ns  1.820 to 2.013 ns     1.82 to 2.04 ns   W5
-ring_clk  typ_1p20V_25C    1.285 ns  1.150 to 1.310 ns     1.17 to 1.35 ns   W5
-ring_clk  fast_1p32V_m40C  0.887 ns  0.775 to 0.906 ns     0.80 to 0.95 ns   W5
+clk       slow_1p08V_125C  2.022 ns  1.945 to 2.119 ns     1.38 to 2.22 ns   W7
+clk       typ_1p20V_25C    1.280 ns  1.220 to 1.345 ns     0.90 to 1.45 ns   W7
+clk       fast_1p32V_m40C  0.855 ns  0.806 to 0.896 ns     0.62 to 1.00 ns   W7
+ring_clk  slow_1p08V_125C  1.981 ns  1.820 to 2.013 ns     1.82 to 2.04 ns   W7
+ring_clk  typ_1p20V_25C    1.285 ns  1.150 to 1.310 ns     1.17 to 1.35 ns   W7
+ring_clk  fast_1p32V_m40C  0.887 ns  0.775 to 0.906 ns     0.80 to 0.95 ns   W7
 ========  ===============  ========  ====================  ================  ===
 
 In the constraints, ``at_mean_arrival`` turns each budget into a
 ``-reference_pin`` on the register whose arrival is nearest the mean at all
 corners. In the written views these are
 ``g_slice[24].u_slice.level[7]$_DFFE_PP0P_/CLK`` for ``clk`` and
-``u_ring.result_data[15]$_DFFE_PP0P_/CLK`` for ``ring_clk`` (W5).
+``u_ring.result_data[15]$_DFFE_PP0P_/CLK`` for ``ring_clk`` (W7).
 
 The minimum and maximum clock-tree arcs of the Liberty model (at 0.1 ns slew
 on the clock pin) are not the figure to balance to. A clock tree tool that
 takes the maximum arc would clock the registers of the block about 0.2 ns
 ahead of those of the chip at the slow corner, which the budgets do not
 allow for. The model gives ``clk`` a minimum period of 6.98 ns at the slow
-corner, just inside the 7.0 ns (W5).
+corner, just inside the 7.0 ns (W7).
 
 Port budgets
 ------------
@@ -216,7 +218,7 @@ the edge at the clock pin of the block and include its insertion delay.
    * - Ports
      - Clock
      - Budget outside, max and min
-     - Liberty arcs, slow (W5)
+     - Liberty arcs, slow (W7)
    * - ``smp_data[255:0]``
      - ``clk``
      - input 4.55 ns, 0.0 ns
@@ -291,8 +293,8 @@ because the registers see that edge about 2 ns later. The hold arcs show why
 the balance matters. For example, ``smp_data`` must hold 1.61 ns after the
 ``clk`` edge at the pin at the slow corner, and a chip that balances to the
 mean arrival (2.022 ns) and keeps the 0.0 ns minimum holds it 0.41 ns longer
-than that (W5). At the fast corner the margin is 0.19 ns (hold 0.67 ns
-against a mean of 0.855 ns, W5).
+than that (W7). At the fast corner the margin is 0.19 ns (hold 0.67 ns
+against a mean of 0.855 ns, W7).
 
 Resets
 ------
@@ -342,7 +344,7 @@ Test
 ----
 
 Scan has 16 chains from ``scan_in[k]`` to ``scan_out[k]``, 13 of 425 flops
-and 3 of 426 (W5). build/tseq/scan/chains.txt lists each chain in shift
+and 3 of 426 (W7). build/tseq/scan/chains.txt lists each chain in shift
 order with the instance names of the netlist. ``scan_en`` selects shift in
 the scan flops and drives the test enable of the clock gates, and gated
 registers shift too. ``test_mode`` bypasses the three reset synchronizers,
@@ -446,7 +448,7 @@ of its corner alone.
 Several figures rest on the SRAM models of the kit rather than on anything
 measured here. The setup and clock-to-output times of the SRAMs come from
 the Liberty files of the kit (a read of about 5.2 ns at the slow corner).
-They set the map read stage, and the worst setup slack of W5, +0.044 ns,
+They set the map read stage, and the worst setup slack of W7, +0.044 ns,
 ends on the address pin of a map SRAM. The fast views take the SRAM view at
 -55 C, since the kit has none at -40 C. The 100.8 mW of the macros in the
 workload power come from the typical Liberty of the kit. The GDS and LVS
@@ -455,7 +457,8 @@ the self-test use the simulation model of the kit, which does not show the
 guard cycles around a change of ``A_BIST_EN`` (runs/second-signoff.rst).
 
 The views were read back once as the chip will read them (run V1,
-runs/views-read.rst, ``make views-check``). The layout tool read the LEF and
+runs/views-read.rst, ``make views-check``), from W5's build of the same
+layout. The layout tool read the LEF and
 each corner's Liberty model under a top of one ``tseq`` and timed its ports
 under the budgets of this page, moved by the mean clock arrival of the
 Clocks table since the top has no tree of the block's. Every port group
@@ -472,14 +475,15 @@ Known limits and open items
 ---------------------------
 
 - This build has 10 states (``N_STATES``), where the plan had 16.
-- W5 ran the main and density DRC rules of the kit. The extra rules were left
-  out, as at a release, and run separately with signoff/tseq-extra.toml.
+- W7 ran the main and density DRC rules of the kit. The extra rules are
+  left out of sign-off, as at a release, and ran clean on the same layout
+  with signoff/tseq-extra.toml (run X1, runs/extra-drc.rst).
 - Workload power and drop were measured at the typical corner only.
 - The Liberty model's reset arcs are optimistic (see Views); reset timing
   at the chip needs the netlist and the SPEF.
 - The Liberty model covers the functional mode only. Shift and self-test
   timing at the chip needs the netlist, the SPEF and the shift or bist SDC.
 - The scan chains were checked by flush simulations of the final netlist
-  (run N2). No ATPG patterns are part of the hand-off.
+  (the own checks of W7). No ATPG patterns are part of the hand-off.
 - The RTL is frozen at commit 92ccd42. Any change from here on is an ECO on
   the routed database.
