@@ -457,8 +457,8 @@ the self-test use the simulation model of the kit, which does not show the
 guard cycles around a change of ``A_BIST_EN`` (runs/second-signoff.rst).
 
 The views were read back once as the chip will read them (run V1,
-runs/views-read.rst, ``make views-check``), from W5's build of the same
-layout. The layout tool read the LEF and
+runs/views-read.rst, ``make views-check``), from W5's build. The views of
+W7 are byte for byte those that V1 read. The layout tool read the LEF and
 each corner's Liberty model under a top of one ``tseq`` and timed its ports
 under the budgets of this page, moved by the mean clock arrival of the
 Clocks table since the top has no tree of the block's. Every port group
