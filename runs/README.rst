@@ -6,7 +6,7 @@ slow corner in func (bist where it differs), hold is not judged before the
 clock tree, overflow is the global-route estimate in tracks, and area is the
 standard-cell area without the macros. Records: synthesis-size.rst,
 placement-timing.rst, first-signoff.rst, second-signoff.rst, extra-drc.rst,
-views-read.rst and clean-rebuild.rst. From W2 on,
+views-read.rst, clean-rebuild.rst and release.rst. From W2 on,
 overflow is that after the global route's repair, and runs/signoff.csv holds
 the figures that the last whole run recorded.
 
@@ -33,6 +33,8 @@ F2   d6691de  bench, coverage, mutants    \-         \-        \-         \-    
 V1   88a557a  views read back, W5 layout  \-         \-        \-         \-        \-   \-
 W6   b63e305  clean rebuild, sign-off     +0.044 ns  0         +0.078 ns  14        0    910,631 um2
 T1   bee00c5  worst paths, W6 layout      +0.044 ns  \-        +0.078 ns  \-        \-   \-
+W7   a5990b9  release build, sign-off     +0.044 ns  0         +0.078 ns  14        0    910,631 um2
+R1   a5990b9  release run on W7's layout  +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -63,3 +65,7 @@ W6 is ``make signoff`` in a fresh clone with an empty build folder at the
 pinned thread count: the same layout as W5, byte for byte in its DEF, and
 SIGNOFF PASS with the same figures (clean-rebuild.rst). T1 is ``make
 worst-paths`` on W6's database and parasitics.
+
+W7 is ``make signoff`` of release 1.0 in a fresh clone, and R1 is
+``signoff run --release`` on the layout that W7 built: both SIGNOFF PASS,
+on the same layout as W5 and W6 (release.rst).
