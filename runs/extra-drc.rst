@@ -13,8 +13,9 @@ sign-off configuration:
 
 X1 ran at commit 57f2743 on the final layout of W5 (build of 5889323). The
 DEF that it read (sha256 618950b8...) is byte for byte the one that the
-clean rebuild W6 made, and W6's filled GDS differs from W5's only in the
-date fields of the library and structure headers (compared record by record: 11,207,798 records, 359 headers apart).
+clean rebuild W6 and the release build W7 made, and their filled GDS files
+differ from W5's only in the date fields of the library and structure
+headers (compared record by record: 11,207,798 records, 359 headers apart).
 
 =================================  =========  ========
 Item                               Result     Time
