@@ -469,7 +469,9 @@ in the model than in the block at the slow corner, because the block times
 them by a maximum delay that ignores clock latency, and the model's arcs
 already subtract the insertion delay. Paths inside the block appear in the
 model only as its minimum period. KLayout found the outline and all 645
-pin shapes of the LEF, with their labels, in the filled GDS.
+pin shapes of the LEF, with their labels, in the filled GDS. V1 did not read
+the netlists, the SPEF files or the written SDC of each mode, and did not
+check the LEF's obstructions and antenna figures.
 
 Known limits and open items
 ---------------------------
