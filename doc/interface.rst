@@ -9,31 +9,31 @@ ring cycle (a rising edge of ``ring_clk``) is named.
 Ports
 -----
 
-=================  ===  =====  ========  ==================================================
-Port               Dir  Width  Clock     Meaning
-=================  ===  =====  ========  ==================================================
-``clk``            in   1      \-        core clock, 7.0 ns
-``rst_n``          in   1      \-        core reset, asserted low asynchronously
-``smp_data``       in   256    clk       sample i, channel c at bit 32i+c, sample 0 oldest
-``smp_valid``      in   1      clk       the cycle carries a group of eight samples
-``cap_data``       out  288    clk       one buffer entry (see Capture entries)
-``cap_valid``      out  1      clk       ``cap_data`` holds an entry
-``cap_ready``      in   1      clk       the link takes the entry in this cycle
-``trig_out``       out  1      clk       one-cycle pulse for the trigger
-``trig_sample``    out  3      clk       sample position of the trigger, valid with ``trig_out``
-``ring_clk``       in   1      \-        ring clock, 40 ns, asynchronous to ``clk``
-``ring_rst_n``     in   1      \-        ring reset, asserted low asynchronously
-``ring_in_data``   in   16     ring_clk  ring word from the previous node
-``ring_in_valid``  in   1      ring_clk  ``ring_in_data`` holds a word
-``ring_in_first``  in   1      ring_clk  the word is a frame's header
-``ring_out_data``  out  16     ring_clk  ring word to the next node
-``ring_out_valid`` out  1      ring_clk  ``ring_out_data`` holds a word
-``ring_out_first`` out  1      ring_clk  the word is a frame's header
-``scan_en``        in   1      \-        scan shift enable, 0 in functional use
-``test_mode``      in   1      \-        scan test mode, 0 in functional use
-``scan_in``        in   16     \-        scan chain inputs
-``scan_out``       out  16     \-        scan chain outputs (held low before scan insertion)
-=================  ===  =====  ========  ==================================================
+==================  ===  =====  ========  ==================================================
+Port                Dir  Width  Clock     Meaning
+==================  ===  =====  ========  ==================================================
+``clk``             in   1      \-        core clock, 7.0 ns
+``rst_n``           in   1      \-        core reset, asserted low asynchronously
+``smp_data``        in   256    clk       sample i, channel c at bit 32i+c, sample 0 oldest
+``smp_valid``       in   1      clk       the cycle carries a group of eight samples
+``cap_data``        out  288    clk       one buffer entry (see Capture entries)
+``cap_valid``       out  1      clk       ``cap_data`` holds an entry
+``cap_ready``       in   1      clk       the link takes the entry in this cycle
+``trig_out``        out  1      clk       one-cycle pulse for the trigger
+``trig_sample``     out  3      clk       sample position of the trigger, valid with ``trig_out``
+``ring_clk``        in   1      \-        ring clock, 40 ns, asynchronous to ``clk``
+``ring_rst_n``      in   1      \-        ring reset, asserted low asynchronously
+``ring_in_data``    in   16     ring_clk  ring word from the previous node
+``ring_in_valid``   in   1      ring_clk  ``ring_in_data`` holds a word
+``ring_in_first``   in   1      ring_clk  the word is a frame's header
+``ring_out_data``   out  16     ring_clk  ring word to the next node
+``ring_out_valid``  out  1      ring_clk  ``ring_out_data`` holds a word
+``ring_out_first``  out  1      ring_clk  the word is a frame's header
+``scan_en``         in   1      \-        scan shift enable, 0 in functional use
+``test_mode``       in   1      \-        scan test mode, 0 in functional use
+``scan_in``         in   16     \-        scan chain inputs
+``scan_out``        out  16     \-        scan chain outputs (held low before scan insertion)
+==================  ===  =====  ========  ==================================================
 
 A transfer on the capture link takes place in a cycle in which ``cap_valid``
 and ``cap_ready`` are both high. Once ``cap_valid`` is high it stays high,
@@ -42,15 +42,15 @@ with ``cap_data`` unchanged, until the transfer, except at a core reset.
 Sequencer states
 ----------------
 
-========  ====  ================================================================
-State     Code  Meaning
-========  ====  ================================================================
-idle      0     stopped; configuration and maps may be written
-acquiring 1     groups are processed, stored and searched for the trigger
-flushing  2     the last entries are written to the buffer after a stop
-draining  3     entries leave over the capture link, oldest first
-testing   4     the memory self-test runs on all 13 macros
-========  ====  ================================================================
+=========  ====  ================================================================
+State      Code  Meaning
+=========  ====  ================================================================
+idle       0     stopped; configuration and maps may be written
+acquiring  1     groups are processed, stored and searched for the trigger
+flushing   2     the last entries are written to the buffer after a stop
+draining   3     entries leave over the capture link, oldest first
+testing    4     the memory self-test runs on all 13 macros
+=========  ====  ================================================================
 
 The sequencer leaves flushing for draining within 4 cycles, and draining for
 idle once every entry has been transferred. It leaves testing for idle once the

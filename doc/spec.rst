@@ -115,9 +115,10 @@ capture and drain                 ``tseq_capture``, ``tseq_drain``            ab
 configuration, status, control    ``tseq_regs``                               about 300
 ring node and handshake           ``tseq_ring_node``                          about 250
 memory self-test                  ``tseq_mbist``                              about 150
-wrappers                          ``tseq_sram_256x64``, ``tseq_sram_256x32``,
-                                  ``tseq_clock_gate``, ``tseq_sync``,
-                                  ``tseq_reset_sync``, ``tseq_lockup``
+wrappers                          ``tseq_sram_256x64``,
+                                  ``tseq_sram_256x32``, ``tseq_sync``,
+                                  ``tseq_clock_gate``, ``tseq_reset_sync``,
+                                  ``tseq_lockup``
 ================================  ==========================================  =========
 
 The configuration sits where it is used. Each channel slice holds its own 24

@@ -17,12 +17,12 @@ clean rebuild W6 and the release build W7 made, and their filled GDS files
 differ from W5's only in the date fields of the library and structure
 headers (compared record by record: 11,207,798 records, 359 headers apart).
 
-=================================  =========  ========
-Item                               Result     Time
-=================================  =========  ========
-GDS against the database           0 missing  \-
-rule decks, 862 rules with density 0 markers  2,935 s
-=================================  =========  ========
+=====================================  =========  ========
+Item                                   Result     Time
+=====================================  =========  ========
+GDS against the database               0 missing  \-
+rule decks, 862 rules with density     0 markers  2,935 s
+=====================================  =========  ========
 
 The deck's own summaries agree: every part of the extra rules ends with
 "Number of DRC errors for maximum rule set: 0", the longest (extra0) after

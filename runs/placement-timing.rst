@@ -44,16 +44,14 @@ repairs slew, capacitance and the fan-out limit of 8 after global placement,
 the chains are stitched by location with one lockup latch, and setup repair
 follows detailed placement. At commit 0694453:
 
-=====================  =========  =========  ====================  ===========
-Run                    func WNS   bist WNS   global-route overflow  cell area
-=====================  =========  =========  ====================  ===========
-P1, no repair          -1.604 ns  -1.604 ns  29,147                777,425 um2
-P2, no repair          -0.804 ns  -0.804 ns  18,102                774,342 um2
-P3, before setup       -0.193 ns  -0.019 ns  15,473                822,038 um2
-repair
-P3, after setup        +0.523 ns  +0.523 ns  11,055                811,354 um2
-repair
-=====================  =========  =========  ====================  ===========
+=======================  =========  =========  =====================  ===========
+Run                      func WNS   bist WNS   global-route overflow  cell area
+=======================  =========  =========  =====================  ===========
+P1, no repair            -1.604 ns  -1.604 ns  29,147                 777,425 um2
+P2, no repair            -0.804 ns  -0.804 ns  18,102                 774,342 um2
+P3, before setup repair  -0.193 ns  -0.019 ns  15,473                 822,038 um2
+P3, after setup repair   +0.523 ns  +0.523 ns  11,055                 811,354 um2
+=======================  =========  =========  =====================  ===========
 
 The overflow is the estimate of a global route after placement, in tracks,
 with the capacities that the routing stage uses. The SRAM read into ``MAPQ``
@@ -89,13 +87,12 @@ before setup repair moves by more than a nanosecond with the placer's seed
 used to steer the RTL, and the first electrical repair's missed nets are
 still open.
 
-=====================  =========  =========  ====================  ===========
-Run                    func WNS   bist WNS   global-route overflow  cell area
-=====================  =========  =========  ====================  ===========
-P4, before setup       -2.609 ns  -2.609 ns  \-                    \-
-repair
-P4, placed             +0.406 ns  +0.406 ns  10,338                807,637 um2
-=====================  =========  =========  ====================  ===========
+=======================  =========  =========  =====================  ===========
+Run                      func WNS   bist WNS   global-route overflow  cell area
+=======================  =========  =========  =====================  ===========
+P4, before setup repair  -2.609 ns  -2.609 ns  \-                     \-
+P4, placed               +0.406 ns  +0.406 ns  10,338                 807,637 um2
+=======================  =========  =========  =====================  ===========
 
 Congestion
 ----------
