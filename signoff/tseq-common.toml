@@ -1,17 +1,8 @@
-# Everything that the block's runs share; signoff/tseq.toml is the sign-off
-# configuration, signoff/tseq-extra.toml the run of the kit's extra DRC rules
+# Everything that the block's runs share: release 1.0's layout
+# (signoff/tseq-layout.toml) and the ECO layouts
 include = "signoff/tseq.limits.toml"
-design = "design.json"
 # About 130,000 instances with fill cells: the tools get twice their time
 patience = 2
-
-[vars]
-final = "build/tseq/final"
-
-[files]
-synth = "build/tseq/synth/tseq.v"
-def = "$final/tseq.def"
-gds = "$final/tseq.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

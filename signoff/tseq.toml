@@ -1,5 +1,5 @@
 # Sign-off configuration of tseq
-include = "signoff/tseq-common.toml"
+include = "signoff/tseq-layout.toml"
 name = "tseq"
 
 # The kit's extra rules run on one core for over an hour at this size; a

@@ -1,0 +1,13 @@
+# Release 1.0's design and layout, shared by its sign-off configuration
+# (signoff/tseq.toml) and the run of the kit's extra DRC rules
+# (signoff/tseq-extra.toml)
+include = "signoff/tseq-common.toml"
+design = "design.json"
+
+[vars]
+final = "build/tseq/final"
+
+[files]
+synth = "build/tseq/synth/tseq.v"
+def = "$final/tseq.def"
+gds = "$final/tseq.gds"
