@@ -1,6 +1,7 @@
-# Netlist simulations in Poppy: scan shift, four-state reset and self-test.
-# The benches and their input scripts are in tests/scan, tests/xcheck and
-# tests/mbist, and the bad inputs in tests/cases/sim_*.
+# Netlist simulations in Poppy: scan shift, four-state reset, self-test and
+# the block's bench. The benches and their input scripts are in tests/scan,
+# tests/xcheck, tests/mbist and tests/bench, and the bad inputs in
+# tests/cases/sim_*.
 
 # NETLIST from the command line or the environment, else the final netlist,
 # whatever default the equivalence rules give it
@@ -87,3 +88,36 @@ sim-cases:
 		fi; \
 	done; \
 	exit $$failed
+
+# The block's bench on a netlist for one run (BENCH_RUN, plusargs as in
+# design.json), with the bench's files from BENCH_ROOT. sim-bench passes on
+# the bench's pass line. sim-bench-fails passes only where the bench itself
+# reports a failure, to show that a bench written for a changed block tells
+# an older netlist apart; an error of the build or the simulator before the
+# bench has run is no such failure.
+BENCH_RUN  ?= +test=directed +seed=2
+BENCH_ROOT ?= .
+
+.PHONY: sim-bench sim-bench-fails
+
+sim-bench:
+	tests/bench/prepare.sh $(SIM_NETLIST) $(SIM_DIR)/bench $(BENCH_ROOT) "$(BENCH_RUN)"
+	$(call sim_run,$(SIM_DIR)/bench,BENCH PASS)
+
+sim-bench-fails:
+	tests/bench/prepare.sh $(SIM_NETLIST) $(SIM_DIR)/bench_fails $(BENCH_ROOT) "$(BENCH_RUN)"
+	@folder=$(SIM_DIR)/bench_fails; \
+	start=$$(date +%s%N); \
+	$(SIM) $(SIM_FLAGS) -f $$folder/sources.f > $$folder/sim.log 2>&1; status=$$?; \
+	echo "$$(( ($$(date +%s%N) - start) / 1000000 )) ms" > $$folder/run_time.txt; \
+	echo "$$folder: exit $$status after $$(cat $$folder/run_time.txt)"; \
+	if grep -qx 'BENCH PASS' $$folder/sim.log; then \
+		echo "$$folder: the bench passed on $(SIM_NETLIST)"; exit 1; \
+	fi; \
+	if ! grep -q -E '^(BENCH FAIL|\[[0-9.]+ ns\] ERROR )' $$folder/sim.log; then \
+		grep -v ': warning: ' $$folder/sim.log | tail -n 12; \
+		echo "$$folder: no failure reported by the bench"; exit 1; \
+	fi; \
+	grep -m 4 -E '^\[[0-9.]+ ns\] ERROR ' $$folder/sim.log; \
+	grep -E '^BENCH FAIL' $$folder/sim.log; \
+	echo "$$folder: the bench fails on $(SIM_NETLIST), as it must"
