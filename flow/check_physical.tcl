@@ -1,6 +1,9 @@
 # Utilization, decap and spare cells of a final layout, read from its DEF
-# tclsh flow/check_physical.tcl FINAL.def flow/route_settings.tcl
+# tclsh flow/check_physical.tcl FINAL.def flow/route_settings.tcl [ITEM ...]
+# An item named after the settings may miss its target without failing the
+# check; it is printed as MISS, for a target that an ECO is allowed to miss.
 lassign $argv def_file settings_file
+set allowed_misses [lrange $argv 2 end]
 source $settings_file
 
 # Cell sizes and classes from the LEF files
@@ -48,15 +51,50 @@ while {[gets $file line] >= 0} {
     continue
   }
   if {[string match "END COMPONENTS*" $line]} {
-    break
+    set in_components 0
+    continue
   }
   if {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> name master x y orient]} {
     lappend components $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient
+    continue
+  }
+  if {[regexp {^NETS \d+} $line]} {
+    break
+  }
+}
+
+# Spare cells in use: any pin but a flop's clock on a net other than the
+# group's ties
+set used_spares [dict create]
+set net ""
+set in_connections 0
+while {[gets $file line] >= 0} {
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*-\s+(\S+)(.*)$} $line -> net rest]} {
+    set in_connections 1
+    set line $rest
+  }
+  if {!$in_connections} {
+    continue
+  }
+  foreach {match inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} [lindex [split $line "+;"] 0]] {
+    if {[string match "${spare_prefix}_*" $inst] && $pin ne "CLK" && ![string match "${spare_prefix}_*_tie_*" $net]} {
+      dict set used_spares $inst 1
+    }
+  }
+  if {[string first "+" $line] >= 0 || [string first ";" $line] >= 0} {
+    set in_connections 0
   }
 }
 close $file
 
 proc report {item pass value target} {
+  if {!$pass && $item in $::allowed_misses} {
+    puts [format "MISS %-20s %s (target %s), allowed for this layout" $item $value $target]
+    return
+  }
   puts [format "%s %-20s %s (target %s)" [expr {$pass ? "PASS" : "FAIL"}] $item $value $target]
   if {!$pass} {
     set ::failed 1
@@ -73,6 +111,7 @@ set cells {}
 set decaps {}
 set spare_cells 0
 set groups [dict create]
+set used_groups [dict create]
 foreach {name master x y orient} $components {
   if {![dict exists $sizes $master]} {
     puts "FAIL lef                  no size for $master"
@@ -93,7 +132,11 @@ foreach {name master x y orient} $components {
     lappend cells $centre_x $centre_y $area
     incr instances
     if {[regexp "^${spare_prefix}_(\\d+)_" $name -> group]} {
-      incr spare_cells
+      if {[dict exists $used_spares $name]} {
+        dict set used_groups $group 1
+      } else {
+        incr spare_cells
+      }
       dict lappend groups $group $centre_x $centre_y
     }
   }
@@ -141,12 +184,17 @@ report decap_window [expr {$least >= 100.0 * $check_decap_window_share}] \
   [format "%.2f%% least over %d windows of %.0f um, at %s um" $least $counted $window $least_at] \
   [format ">= %.1f%%" [expr {100.0 * $check_decap_window_share}]]
 
-# Spare groups: their share of the instances, and the farthest cell
+# Spare groups: the share of unused spare cells in the instances, and the
+# farthest cell from a group with no cell in use
+foreach group [dict keys $used_groups] {
+  dict unset groups $group
+}
 set group_count [dict size $groups]
 set spare_share [expr {100.0 * $spare_cells / $instances}]
 lassign $check_spare_share low high
 report spare_share [expr {$spare_share >= 100.0 * $low && $spare_share <= 100.0 * $high}] \
-  [format "%.2f%% (%d cells in %d groups of %d instances)" $spare_share $spare_cells $group_count $instances] \
+  [format "%.2f%% (%d unused cells, %d groups wholly unused, of %d instances; %d cells in use in %d groups)" \
+    $spare_share $spare_cells $group_count $instances [dict size $used_spares] [dict size $used_groups]] \
   [format "%.1f to %.1f%%" [expr {100.0 * $low}] [expr {100.0 * $high}]]
 set centres {}
 dict for {group points} $groups {
@@ -171,6 +219,6 @@ foreach {x y area} $cells {
   }
 }
 report spare_reach [expr {$group_count > 0 && $farthest <= $spare_reach}] \
-  [format "%.1f um from the cell at %s um to its nearest group" $farthest $farthest_at] "<= $spare_reach um"
+  [format "%.1f um from the cell at %s um to its nearest unused group" $farthest $farthest_at] "<= $spare_reach um"
 
 exit $failed
