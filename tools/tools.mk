@@ -16,3 +16,4 @@ include tools/route.mk
 include tools/sim.mk
 include tools/views.mk
 include tools/paths.mk
+include tools/eco.mk

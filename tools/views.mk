@@ -45,10 +45,14 @@ $(VIEWS_DIR)/tseq_%.lib: flow/views_liberty.tcl $(VIEW_SETTINGS) $(VIEWS_DIR)/ts
 	$(call view_run,views_liberty_$*,VIEWS_CORNER=$*)
 	@grep -h '^views:' $(VIEWS_DIR)/views_liberty_$*.log
 
-.PHONY: views
+.PHONY: views views-layout
 
-views: $(VIEW_LAYOUT) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_LIB)
+# The views of one layout, release 1.0's unless VIEWS_DB names another;
+# views builds those of the ECO layout as well (tools/eco.mk)
+views-layout: $(VIEW_LAYOUT) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_LIB)
 	@grep -h '^time:' $(VIEWS_DIR)/views_*.log
+
+views: views-layout eco-views
 
 # Read-back of the views as chip assembly reads them: a top of one tseq
 # timed from the Liberty model at each corner, against the block's own
