@@ -9,16 +9,20 @@ export BUILD N_STATES
 
 include tools/tools.mk
 
-.PHONY: test function marker eq-place early layout-checks sim-placed
+.PHONY: test function function-eco1 marker eq-place early layout-checks sim-placed
 
 # What CI runs. The bench group (bench, coverage, mutants) and the marker
 # unit bench need only the sources; the layout checks need the flow through
 # placement, its equivalence with the RTL, the early constraint check, the
 # floorplan check and the netlist simulations, each with its bad cases.
-test: function marker layout-checks
+test: function function-eco1 marker layout-checks
 
 function:
 	signoff run signoff/tseq.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# The ECO's bench on the patched copy of the RTL, model and bench
+function-eco1: eco-source
+	signoff run signoff/tseq-eco1.toml --only lock,design,bench -j 6 --out build/signoff/function-eco1
 
 marker:
 	tests/marker/run.sh
@@ -40,13 +44,20 @@ sim-placed: $(BUILD)/place/tseq.v
 early: $(BUILD)/place/tseq.def
 	signoff run signoff/tseq.toml --early $(BUILD)/place/tseq.def --out build/signoff/early
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-release signoff-eco1 own-checks
 
 # Every stage from the netlist to the filled GDS, the hand-off views, the
 # project's own checks of the final layout and netlist, then the sign-off
-# run. The own checks go first, since a failing sign-off stops make.
-signoff: gds final-image views own-checks
+# run: first of release 1.0, then of the ECO made on its layout. The own
+# checks go first, since a failing sign-off stops make.
+signoff: signoff-release
+	$(MAKE) signoff-eco1
+
+signoff-release: gds final-image views-layout own-checks
 	signoff run signoff/tseq.toml -j 12 --out build/signoff/tseq $(SIGNOFF_FLAGS)
+
+signoff-eco1: eco-synth eco-gds eco-image eco-views eco-own-checks
+	signoff run signoff/tseq-eco1.toml -j 12 --out build/signoff/tseq-eco1 $(SIGNOFF_FLAGS)
 
 own-checks: $(BUILD)/final/tseq.odb
 	$(MAKE) check-physical check-physical-cases
