@@ -19,7 +19,7 @@ Port                Dir  Width  Clock     Meaning
 ``cap_data``        out  288    clk       one buffer entry (see Capture entries)
 ``cap_valid``       out  1      clk       ``cap_data`` holds an entry
 ``cap_ready``       in   1      clk       the link takes the entry in this cycle
-``trig_out``        out  1      clk       one-cycle pulse for the trigger
+``trig_out``        out  1      clk       two-cycle pulse for the trigger (see Trigger output)
 ``trig_sample``     out  3      clk       sample position of the trigger, valid with ``trig_out``
 ``ring_clk``        in   1      \-        ring clock, 40 ns, asynchronous to ``clk``
 ``ring_rst_n``      in   1      \-        ring reset, asserted low asynchronously
@@ -104,11 +104,25 @@ Cycles with ``smp_valid`` low carry no samples. They change no state, counter,
 timestamp or previous sample.
 
 Trigger output
-  ``trig_out`` is high for one cycle, with ``trig_sample`` equal to the
-  trigger's sample position. The edge that samples ``trig_out`` high is the
-  8th rising edge after the edge that captured the group at the west pins
-  (the trigger latency is 8 cycles). ``trig_sample`` is 0 when ``trig_out``
-  is low.
+  ``trig_out`` is high for exactly two consecutive cycles for each trigger,
+  and ``trig_sample`` equals the trigger's sample position in both.
+  ``trig_sample`` is 0 whenever ``trig_out`` is low. The first edge that
+  samples ``trig_out`` high is the 8th rising edge after the edge that
+  captured the group at the west pins (the trigger latency is 8 cycles, and
+  it is counted to this first cycle). A cross-trigger receiver that samples
+  only every second core cycle therefore sees every trigger. From the
+  assertion of ``rst_n`` both outputs are low, also in the middle of a pulse.
+
+  Two triggers are always at least three cycles apart, so their pulses never
+  overlap or touch. Only one trigger fires per arm, and arm is accepted only
+  in idle, where ``acq`` is low and no group is processed. The last group
+  that can fire is processed at least one cycle before idle is entered, and
+  the first group after the next arm two cycles after the arm command is
+  accepted. A re-arm right after a trigger still takes a stop or abort and a
+  new arm, two ring accesses of many core cycles each.
+
+  Release 1.0 (before ECO 1) drives ``trig_out`` for one cycle, with
+  ``trig_sample`` valid in that cycle only. Its latency is the same.
 
 Capture entries
 ---------------
