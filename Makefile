@@ -9,13 +9,15 @@ export BUILD N_STATES
 
 include tools/tools.mk
 
-.PHONY: test function function-eco1 marker eq-place early layout-checks sim-placed
+.PHONY: test function function-eco1 marker timestamp eq-place early layout-checks sim-placed
 
-# What CI runs. The bench group (bench, coverage, mutants) and the marker
-# unit bench need only the sources; the layout checks need the flow through
-# placement, its equivalence with the RTL, the early constraint check, the
-# floorplan check and the netlist simulations, each with its bad cases.
-test: function function-eco1 marker layout-checks
+# What CI runs. The bench groups of both releases (bench, coverage and
+# mutants for 1.0, the bench for the ECO), the marker unit bench and the
+# timestamp carries need only the sources; the layout checks need the flow
+# through placement, its equivalence with the RTL, the early constraint
+# check, the floorplan check and the netlist simulations, each with its bad
+# cases.
+test: function function-eco1 marker timestamp layout-checks
 
 function:
 	signoff run signoff/tseq.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
@@ -26,6 +28,9 @@ function-eco1: eco-source
 
 marker:
 	tests/marker/run.sh
+
+timestamp:
+	$(MAKE) sim-timestamp timestamp-cases SIM_DIR=build/sim_rtl
 
 layout-checks: eq-place early floorplan-check floorplan-check-cases sim-placed
 

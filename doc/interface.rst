@@ -309,10 +309,9 @@ Their effects:
   no further entry is read; the entries already in the link stage (at most 4)
   are still transferred in order, and idle follows. An entry on ``cap_data``
   is never withdrawn, and the next arm starts with an empty link. In testing
-  the self-test winds down through its guard cycle, sets aborted and goes to
-  idle. An abort that arrives after the last test operation has been issued
-  no longer stops anything, and the test ends with done. In idle it has no
-  effect.
+  the self-test winds down through its guard cycles, sets aborted and goes to
+  idle, unless the abort comes after the last test operation (see Memory
+  self-test). In idle it has no effect.
 - self-test start clears the self-test flags and enters testing.
 
 A write to a read-only register, or COMMAND with other than one bit set, is
@@ -320,6 +319,43 @@ an error. The refused and error outcomes change nothing.
 
 The stop action and a stop command in the same cycle give one stop. An abort
 that meets a stop action in the same cycle wins.
+
+Memory self-test
+----------------
+
+The self-test start command runs March C- on all 13 macros at once, first on
+a solid and then on a checkerboard background, with one operation per cycle.
+Every macro has 256 words and all are tested in step, so their number does
+not change the length. A background takes 256 + 4 x 512 + 256 = 2,560
+operations: one write per word in the first element, a read and a write per
+word in each of the four middle elements and one read per word in the last.
+The two backgrounds take 5,120.
+
+The cycle in which the start command is executed is cycle 0.
+
+================  ==============================================
+Cycles            Self-test
+================  ==============================================
+1 and 2           guard, no operation
+3 to 5,122        operation k (0 to 5,119) in cycle 3 + k
+5,123 to 5,126    guard, no operation
+5,127             done is set
+5,128             the state reads idle
+================  ==============================================
+
+A whole run thus takes 5,127 cycles, 35.9 us at 7.0 ns. An abort executed
+in cycle n, counted in the same way, stops the test when n is at most 5,122,
+the cycle of the last operation. From cycle 5,123 on it no longer stops
+anything, and the test ends with done in cycle 5,127. A read of STATUS
+returns the flags of the cycle after its execution, so the first read to
+show done is one executed in cycle 5,126.
+
+Every access takes the same path from the ring node to the core. With
+``ring_clk`` at the period of ``clk`` and in a fixed phase with it, two
+accesses whose frames start them n ring cycles apart are therefore executed
+exactly n cycles apart, which makes these cycles visible at the ring. At that
+period the handshake outlasts its frame, so the next frame must follow a few
+idle ring words later to avoid retry.
 
 Resets
 ------

@@ -7,6 +7,11 @@ package tseq_model_pkg;
   localparam longint MAX_DELTA   = 64'd16777215;
   localparam bit [31:0] ID_VALUE = 32'h54534551;
 
+  // Self-test cycles, counted from the cycle in which the start is executed:
+  // the last operation, and the cycle that sets done or aborted
+  localparam int TEST_LAST_OP = 5122;
+  localparam int TEST_END     = 5127;
+
   // Sequencer states
   localparam int IDLE      = 0;
   localparam int ACQUIRING = 1;
@@ -438,6 +443,18 @@ package tseq_model_pkg;
       seq = IDLE;
       test_done = 1;
       test_done_known = 1;
+    endfunction
+
+    // Abort executed the given number of cycles after the self-test start
+    function void abort_test_at(longint cycles_after);
+      if (cycles_after > TEST_LAST_OP) begin
+        finish_test();
+        return;
+      end
+      seq = IDLE;
+      test_done = 0;
+      test_done_known = 1;
+      test_aborted = 1;
     endfunction
 
     function void drain_finished();

@@ -20,6 +20,7 @@ module tseq_tb;
   logic ring_rst_n = 0;
   logic test_mode  = 0;
   real  period_ns  = 7.0;
+  bit   ring_locked = 0;
 
   // Macros scrambled so far, counted by each macro at each reset edge
   int   sram_scrambles = 0;
@@ -70,10 +71,22 @@ module tseq_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // Ring clock phase is no multiple of the core period
+  // Ring clock phase is no multiple of the core period. While ring_locked is
+  // set, it runs at the core period instead and rises 2 ns after clk, so that
+  // every ring access is executed a fixed number of cycles after its start.
   initial begin
-    #13.37;
-    forever #20.0 ring_clk = ~ring_clk;
+    #33.37;
+    forever begin
+      ring_clk = 1;
+      if (ring_locked) begin
+        #(period_ns / 2.0) ring_clk = 0;
+        @(posedge clk);
+        #2.0;
+      end else begin
+        #20.0 ring_clk = 0;
+        #20.0;
+      end
+    end
   end
 
   typedef struct {
@@ -1620,6 +1633,85 @@ module tseq_tb;
       read_register(REG_STATUS, value);
     endtask
 
+    function void push_idle_words(int count);
+      for (int k = 0; k < count; k++) begin
+        ring_word_t word;
+        word.valid = 0;
+        word.first = 0;
+        word.data = 16'($urandom);
+        word.frame = -1;
+        word.role = ROLE_PASS;
+        word.start = 0;
+        ring_queue.push_back(word);
+      end
+    endfunction
+
+    // Changes the ring clock while the ring is idle
+    task lock_ring(bit locked);
+      while (ring_queue.size() > 0)
+        @(negedge ring_clk);
+      ring_cycles(4);
+      ring_locked = locked;
+      ring_cycles(4);
+    endtask
+
+    // Self-test start followed by one timed access, an abort or else a STATUS
+    // read, whose access starts the given number of ring cycles after the
+    // start's. With the ring clock locked, both are executed that many core
+    // cycles apart. The start word is word 2 of a one-word write and word 1
+    // of a read.
+    task timed_self_test(int offset, bit abort);
+      ring_frame start;
+      ring_frame timed;
+      realtime   sent;
+      int        apart;
+      bit [63:0] value;
+      string     what;
+
+      sent = $realtime;
+      if (model.command(CMD_TEST) != DONE)
+        fail("testbench: self-test start refused");
+      log_state(sent, sent + 700.0, TESTING);
+      log_state(sent + 2560 * period_ns, FOREVER, IDLE);
+
+      start = push_frame(NODE_ID, 2, 1, reg_address(REG_COMMAND), CMD_TEST);
+      if (abort) begin
+        push_idle_words(offset - 12);
+        timed = push_frame(NODE_ID, 2, 1, reg_address(REG_COMMAND), CMD_ABORT);
+        what = $sformatf("abort %0d cycles after the self-test start", offset);
+      end else begin
+        push_idle_words(offset - 11);
+        timed = push_frame(NODE_ID, 1, 1, reg_address(REG_STATUS), '0);
+        what = $sformatf("STATUS read %0d cycles after the self-test start", offset);
+      end
+      ring_wait(start);
+      check_status(start, DONE, "self-test start");
+      ring_wait(timed);
+      check_status(timed, DONE, what);
+      apart = $rtoi((timed.start_time - start.start_time) / period_ns + 0.5);
+      if (!ring_locked || apart != offset)
+        fail($sformatf("testbench: %s started %0d ring cycles apart", what, apart));
+
+      // At the core period the handshake outlasts its frame, so the next
+      // frame would get retry
+      ring_cycles(8);
+
+      if (abort) begin
+        model.abort_test_at(offset);
+        wait_self_test();
+        read_register(REG_STATUS, value);
+        if (value[9:8] != ((offset <= TEST_LAST_OP) ? 2'b10 : 2'b01))
+          fail($sformatf("%s: done %b, aborted %b", what, value[8], value[9]));
+      end else begin
+        // The read shows the cycle after its own
+        value = timed.rdata;
+        if (value[2:0] != ((offset + 1 > TEST_END) ? IDLE : TESTING)
+            || value[8] != (offset + 1 >= TEST_END) || value[9] != 0)
+          fail($sformatf("%s: %s, done %b, aborted %b", what, state_name(value[2:0]), value[8], value[9]));
+        wait_self_test();
+      end
+    endtask
+
     task test_self_test();
       longint started;
 
@@ -1642,6 +1734,15 @@ module tseq_tb;
       wait_self_test();
       if (!model.test_aborted)
         fail("testbench: aborted flag expected");
+
+      // Length at the ring: an abort in the cycle of the last operation and
+      // one cycle later, then STATUS around the end of a whole run
+      lock_ring(1);
+      timed_self_test(TEST_LAST_OP, 1);
+      timed_self_test(TEST_LAST_OP + 1, 1);
+      for (int offset = TEST_END - 2; offset <= TEST_END; offset++)
+        timed_self_test(offset, 0);
+      lock_ring(0);
 
       // Maps reloaded, then an acquisition
       setup_store_all();
