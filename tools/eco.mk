@@ -59,6 +59,12 @@ $(ECO_BUILD)/final/tseq.png: flow/image.tcl $(ECO_BUILD)/final/tseq.odb
 	BUILD=$(ECO_BUILD) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $< \
 		> $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
+# The ECO's corner of the layout with its nets highlighted
+$(ECO_BUILD)/final/tseq_eco1.png: flow/eco_image.tcl $(ECO_BUILD)/final/tseq.odb
+	BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit $< \
+		> $(@D)/eco_image.log 2>&1 || { tail -20 $(@D)/eco_image.log; exit 1; }
+	@grep -h '^eco_image:' $(@D)/eco_image.log
+
 .PHONY: eco-source eco-synth eco eco-gds eco-image eco-views eco-own-checks eco-bench-cross
 
 eco-source: $(ECO_SRC)/patched
@@ -69,7 +75,7 @@ eco: $(ECO_BUILD)/final/tseq.odb
 
 eco-gds: $(ECO_BUILD)/final/tseq.gds
 
-eco-image: $(ECO_BUILD)/final/tseq.png
+eco-image: $(ECO_BUILD)/final/tseq.png $(ECO_BUILD)/final/tseq_eco1.png
 
 # Hand-off views of the ECO layout. Its LEF must equal release 1.0's.
 eco-views: $(ECO_BUILD)/final/tseq.odb $(BUILD)/views/tseq.lef

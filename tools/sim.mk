@@ -121,3 +121,44 @@ sim-bench-fails:
 	grep -m 4 -E '^\[[0-9.]+ ns\] ERROR ' $$folder/sim.log; \
 	grep -E '^BENCH FAIL' $$folder/sim.log; \
 	echo "$$folder: the bench fails on $(SIM_NETLIST), as it must"
+
+# RTL simulation in Poppy: timestamp carries into the upper bits, which
+# sign-off's bench can't reach (tests/timestamp). SIM_RTL is the folder of
+# the RTL files, so that a bad input can stand in for one of them.
+SIM_RTL ?= rtl
+
+.PHONY: sim-timestamp timestamp-cases
+
+sim-timestamp:
+	tests/timestamp/prepare.sh $(SIM_RTL) $(SIM_DIR)/timestamp
+	$(call sim_run,$(SIM_DIR)/timestamp,TIMESTAMP PASS)
+
+# Each bad input edits the RTL file named in its second line, and must fail
+# with the text in its first
+TIMESTAMP_CASES := $(wildcard tests/cases/timestamp_*.sed)
+
+timestamp-cases:
+	@failed=0; \
+	for edit in $(TIMESTAMP_CASES); do \
+		name=$$(basename $$edit .sed); \
+		expected=$$(sed -n '1s/^# fails: //p' $$edit); \
+		file=$$(sed -n '2s/^# edits: //p' $$edit); \
+		folder=$(SIM_DIR)/cases/$$name; \
+		mkdir -p $$folder/rtl; \
+		cp $(SIM_RTL)/*.sv $$folder/rtl/; \
+		sed -f $$edit $$file > $$folder/rtl/$$(basename $$file) || { failed=1; continue; }; \
+		if cmp -s $$file $$folder/rtl/$$(basename $$file); then \
+			echo "$$name: the edit leaves $$file unchanged"; failed=1; continue; \
+		fi; \
+		if $(MAKE) -f $(SIM_MAKEFILE) --no-print-directory sim-timestamp SIM_RTL=$$folder/rtl SIM_DIR=$$folder \
+				> $$folder/make.log 2>&1; then \
+			echo "$$name: sim-timestamp passed on a bad input"; failed=1; \
+		elif grep -qF -- "$$expected" $$folder/timestamp/sim.log; then \
+			echo "$$name: sim-timestamp fails as it must ($$(cat $$folder/timestamp/run_time.txt))"; \
+			grep -m 3 -e 'ERROR' $$folder/timestamp/sim.log | sed 's/^/    /'; \
+		else \
+			echo "$$name: sim-timestamp failed without \"$$expected\""; \
+			tail -n 8 $$folder/make.log | sed 's/^/    /'; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
