@@ -1,5 +1,4 @@
-diff --git a/rtl/tseq_state.sv b/rtl/tseq_state.sv
-index 211fe94..0899b1a 100644
+diff -ruN a/rtl/tseq_state.sv b/rtl/tseq_state.sv
 --- a/rtl/tseq_state.sv
 +++ b/rtl/tseq_state.sv
 @@ -1,7 +1,8 @@
@@ -12,7 +11,7 @@ index 211fe94..0899b1a 100644
  
  module tseq_state #(
    parameter int N_STATES = 16
-@@ -288,14 +289,24 @@ module tseq_state #(
+@@ -288,14 +289,24 @@
      grp_ts <= ts;
    end
  
@@ -40,11 +39,10 @@ index 211fe94..0899b1a 100644
      end
    end
  
-diff --git a/tb/tseq_tb.sv b/tb/tseq_tb.sv
-index de3a2c4..ec02fbe 100644
+diff -ruN a/tb/tseq_tb.sv b/tb/tseq_tb.sv
 --- a/tb/tseq_tb.sv
 +++ b/tb/tseq_tb.sv
-@@ -12,6 +12,7 @@ module tseq_tb;
+@@ -12,6 +12,7 @@
    localparam int      ROLE_DATA   = 2;
    localparam realtime FOREVER     = 1.0e15;
    localparam int      LATENCY     = 8;
@@ -52,7 +50,7 @@ index de3a2c4..ec02fbe 100644
  
    // Clocks and resets
    logic clk        = 0;
-@@ -222,6 +223,8 @@ module tseq_tb;
+@@ -235,6 +236,8 @@
      trig_expect_t trig_queue [$];
      int           trig_seen = 0;
      int           trig_latency_max = 0;
@@ -61,7 +59,7 @@ index de3a2c4..ec02fbe 100644
  
      entry_queue_t drain_queue;
      entry_queue_t drained;
-@@ -247,10 +250,27 @@ module tseq_tb;
+@@ -260,10 +263,27 @@
        drive_sample();
      endfunction
  
@@ -91,7 +89,7 @@ index de3a2c4..ec02fbe 100644
          end else begin
            int latency;
            latency = int'(cycle - trig_queue[0].cycle);
-@@ -261,14 +281,19 @@ module tseq_tb;
+@@ -274,14 +294,19 @@
              fail($sformatf("trigger latency %0d cycles, expected %0d", latency, LATENCY));
            if (trig_sample !== trig_queue[0].position)
              fail($sformatf("trig_sample %0d, expected %0d", trig_sample, trig_queue[0].position));
@@ -112,7 +110,7 @@ index de3a2c4..ec02fbe 100644
            fail($sformatf("trig_out low at latency %0d (trigger at sample %0d)", LATENCY, trig_queue[0].position));
          if (trig_queue.size() > 0 && cycle - trig_queue[0].cycle > LATENCY + 16) begin
            fail("trigger never came");
-@@ -1117,6 +1142,20 @@ module tseq_tb;
+@@ -1130,6 +1155,20 @@
        valid_percent = 70;
        stream(400);
        stop_and_drain();
@@ -133,7 +131,7 @@ index de3a2c4..ec02fbe 100644
      endtask
  
      // Event 0 stores, event 1 triggers; the rest match always
-@@ -1718,6 +1757,7 @@ module tseq_tb;
+@@ -1819,6 +1858,7 @@
        core_in_reset = 1;
        model.core_reset();
        trig_queue.delete();
@@ -141,7 +139,7 @@ index de3a2c4..ec02fbe 100644
        drain_queue.delete();
        drain_active = 0;
        link_limit = -1;
-@@ -1726,8 +1766,8 @@ module tseq_tb;
+@@ -1827,8 +1867,8 @@
        #0.5;
        if (cap_valid !== 1'b0)
          fail("cap_valid still high in core reset");
@@ -152,7 +150,7 @@ index de3a2c4..ec02fbe 100644
      endtask
  
      // Core reset between clock edges
-@@ -1898,6 +1938,47 @@ module tseq_tb;
+@@ -1999,6 +2039,47 @@
        test_request_reset();
        test_map_reset();
        test_acquiring_reset();
@@ -200,7 +198,7 @@ index de3a2c4..ec02fbe 100644
      endtask
  
      // Arm met by a short core reset after the core ran it and before the
-@@ -2275,6 +2356,8 @@ module tseq_tb;
+@@ -2376,6 +2457,8 @@
        void'($urandom(seed));
        if (test_name == "gap")
          watchdog_ns = 4.0e8;
