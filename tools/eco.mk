@@ -65,7 +65,14 @@ $(ECO_BUILD)/final/tseq_eco1.png: flow/eco_image.tcl $(ECO_BUILD)/final/tseq.odb
 		> $(@D)/eco_image.log 2>&1 || { tail -20 $(@D)/eco_image.log; exit 1; }
 	@grep -h '^eco_image:' $(@D)/eco_image.log
 
-.PHONY: eco-source eco-synth eco eco-gds eco-image eco-views eco-own-checks eco-bench-cross
+# The mask layers that the ECO changed, against release 1.0's filled GDS
+$(ECO_BUILD)/final/layers.txt: flow/eco_layers.py $(BUILD)/final/tseq.gds $(ECO_BUILD)/final/tseq.gds
+	$(KLAYOUT) -b -r flow/eco_layers.py -rd before=$(BUILD)/final/tseq.gds -rd after=$(ECO_BUILD)/final/tseq.gds \
+		-rd out=$@.tmp > $(@D)/eco_layers.log 2>&1 || { tail -20 $(@D)/eco_layers.log; exit 1; }
+	mv $@.tmp $@
+	@grep -h 'layers changed' $(@D)/eco_layers.log
+
+.PHONY: eco-source eco-synth eco eco-gds eco-image eco-layers eco-views eco-own-checks eco-bench-cross
 
 eco-source: $(ECO_SRC)/patched
 
@@ -76,6 +83,8 @@ eco: $(ECO_BUILD)/final/tseq.odb
 eco-gds: $(ECO_BUILD)/final/tseq.gds
 
 eco-image: $(ECO_BUILD)/final/tseq.png $(ECO_BUILD)/final/tseq_eco1.png
+
+eco-layers: $(ECO_BUILD)/final/layers.txt
 
 # Hand-off views of the ECO layout. Its LEF must equal release 1.0's.
 eco-views: $(ECO_BUILD)/final/tseq.odb $(BUILD)/views/tseq.lef
