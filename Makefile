@@ -61,7 +61,7 @@ signoff: signoff-release
 signoff-release: gds final-image views-layout own-checks
 	signoff run signoff/tseq.toml -j 12 --out build/signoff/tseq $(SIGNOFF_FLAGS)
 
-signoff-eco1: eco-synth eco-gds eco-image eco-views eco-own-checks
+signoff-eco1: eco-synth eco-gds eco-image eco-layers eco-views eco-own-checks
 	signoff run signoff/tseq-eco1.toml -j 12 --out build/signoff/tseq-eco1 $(SIGNOFF_FLAGS)
 
 own-checks: $(BUILD)/final/tseq.odb
