@@ -311,6 +311,40 @@ change that is asked for as an ECO becomes a scripted stage on the frozen
 database, with its own sign-off configuration, so that make still rebuilds
 that database from the frozen RTL and scripts.
 
+ECO 1: two-cycle trigger pulse
+------------------------------
+
+Release 1.1 holds ``trig_out`` high for two cycles for each trigger and
+``trig_sample`` at the trigger's position in both (interface.rst, Trigger
+output). It is made in metal alone on release 1.0's final database, so that
+a cross-trigger receiver that samples every second core cycle sees every
+trigger. The RTL, model and bench change is ``eco/tseq-eco1.patch``, which
+make applies to a copy. In the RTL a register ``trig_hold`` marks the second
+cycle of a pulse, and the trigger register keeps its value in the first:
+
+- ``trig_out`` loads ``grp_trig`` or the first-cycle flag, which is
+  ``trig_out`` and not ``trig_hold``;
+- ``trig_sample`` keeps its value in the first cycle and loads
+  ``grp_trig_pos`` otherwise;
+- ``trig_hold`` loads the first-cycle flag, and shares the trigger
+  register's reset.
+
+``flow/eco1.tcl`` builds this from spare cells. The group nearest
+``trig_out``'s register gives the flop for ``trig_hold``, a NOR and a NAND
+for the first-cycle flag in both polarities (from the flop's and
+``trig_out``'s inverted outputs) and the multiplexer in front of
+``trig_out``. Each ``trig_sample`` bit takes the multiplexer of the group
+nearest its register, and the inverter of the one of these groups nearest the
+first repeats the flag towards the others. Four groups give eight cells, and
+24 nets are routed again. The flop's reset pin joins the trigger register's
+reset net, and its clock pin was already on the tree.
+
+The flop stays off the scan chains, so the chains and their lengths are
+release 1.0's. It is not loaded or read by shift, and the faults of the eight
+cells can only be tested over two capture cycles, through the trigger
+register. That is at most 62 of the block's 355,376 stuck-at faults on cell
+pins (0.017%).
+
 Hand-off
 --------
 
