@@ -72,6 +72,12 @@ $(ECO_BUILD)/final/layers.txt: flow/eco_layers.py $(BUILD)/final/tseq.gds $(ECO_
 	mv $@.tmp $@
 	@grep -h 'layers changed' $(@D)/eco_layers.log
 
+# The nets that the ECO routed, against release 1.0's final DEF
+$(ECO_BUILD)/final/nets.txt: flow/eco_nets.py $(BUILD)/final/tseq.def $(ECO_BUILD)/final/tseq.def
+	$(PYTHON) flow/eco_nets.py $(BUILD)/final/tseq.def $(ECO_BUILD)/final/tseq.def > $@.tmp
+	mv $@.tmp $@
+	@grep -h 'changed routing' $@
+
 .PHONY: eco-source eco-synth eco eco-gds eco-image eco-layers eco-views eco-own-checks eco-bench-cross
 
 eco-source: $(ECO_SRC)/patched
@@ -84,7 +90,7 @@ eco-gds: $(ECO_BUILD)/final/tseq.gds
 
 eco-image: $(ECO_BUILD)/final/tseq.png $(ECO_BUILD)/final/tseq_eco1.png
 
-eco-layers: $(ECO_BUILD)/final/layers.txt
+eco-layers: $(ECO_BUILD)/final/layers.txt $(ECO_BUILD)/final/nets.txt
 
 # Hand-off views of the ECO layout. Its LEF must equal release 1.0's.
 eco-views: $(ECO_BUILD)/final/tseq.odb $(BUILD)/views/tseq.lef
