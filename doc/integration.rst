@@ -17,6 +17,32 @@ signed it off (runs/README.rst). Its layout is byte for byte that of the
 earlier runs W5 and W6. Layout and view files named below are in
 build/tseq.
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on release 1.0's layout, and it is the one to
+assemble: the filled GDS build/eco1/final/tseq.gds, with the views in
+build/eco1/views (``make gds views`` builds both releases). Only
+``trig_out`` and ``trig_sample`` change for the chip:
+
+- ``trig_out`` is high for two cycles for each trigger, and ``trig_sample``
+  holds the trigger's position in both (interface.rst, Trigger output). The
+  first cycle, and so the trigger latency of 8 cycles, is release 1.0's.
+- Their outputs now also drive the spare multiplexers of the ECO, which
+  costs the ports up to 0.22 ns of setup margin. At the slow corner the
+  ports keep +1.029 ns (``trig_out``) and +1.134 ns (worst ``trig_sample``
+  bit) against their 3.85 ns budget, from +1.088 and +1.349 ns in release
+  1.0 (run E1, runs/eco1.rst). In the Liberty model the clock-to-output at
+  the smallest load grows by 0.06 ns for ``trig_out`` and by 0.16 to 0.22
+  ns for ``trig_sample`` at the slow corner.
+- The LEF is release 1.0's byte for byte (``make eco-views`` compares
+  them), and so are the outline, the pins, the cells and their places, the
+  clock tree and the top straps. Masks Via1 to Metal5 change.
+
+Every other figure on this page holds for both releases: the ECO moved no
+cell and changed no supply, and its sign-off gave the same worst slacks,
+power and drop.
+
 Outline and pins
 ----------------
 
@@ -488,4 +514,7 @@ Known limits and open items
 - The scan chains were checked by flush simulations of the final netlist
   (the own checks of W7). No ATPG patterns are part of the hand-off.
 - The RTL is frozen at commit 92ccd42. Any change from here on is an ECO on
-  the routed database.
+  the routed database, as ECO 1 (release 1.1) is.
+- With four spare groups taken by ECO 1, a cell near (1,036, 1,117) um is
+  199.8 um from the nearest whole group, beyond the 150 um that release 1.0
+  met. The other cells of those groups are still free.
