@@ -16,3 +16,20 @@ tseq,setup_slack_ns,0.043688
 tseq,synth_cells,34153
 tseq,timed_endpoints,52351
 tseq,wire_length_um,5.19522e+06
+tseq-eco1,bench_acquisition_end_ns,90174
+tseq-eco1,bench_acquisition_start_ns,55174
+tseq-eco1,bench_groups_per_cycle,1
+tseq-eco1,bench_trigger_latency_cycles,8
+tseq-eco1,cell_area_um2,910631
+tseq-eco1,core_area_um2,3.152e+06
+tseq-eco1,die_area_um2,3.24876e+06
+tseq-eco1,excepted_endpoints,680
+tseq-eco1,exceptions,19
+tseq-eco1,hold_slack_ns,0.077549
+tseq-eco1,max_delays_ns,7
+tseq-eco1,period_ns,7
+tseq-eco1,power_mw,203.655
+tseq-eco1,setup_slack_ns,0.043688
+tseq-eco1,synth_cells,32913
+tseq-eco1,timed_endpoints,52357
+tseq-eco1,wire_length_um,5.19683e+06
