@@ -6,7 +6,7 @@ slow corner in func (bist where it differs), hold is not judged before the
 clock tree, overflow is the global-route estimate in tracks, and area is the
 standard-cell area without the macros. Records: synthesis-size.rst,
 placement-timing.rst, first-signoff.rst, second-signoff.rst, extra-drc.rst,
-views-read.rst, clean-rebuild.rst and release.rst. From W2 on,
+views-read.rst, clean-rebuild.rst, release.rst and eco1.rst. From W2 on,
 overflow is that after the global route's repair, and runs/signoff.csv holds
 the figures that the last whole run recorded.
 
@@ -35,6 +35,9 @@ W6   b63e305  clean rebuild, sign-off     +0.044 ns  0         +0.078 ns  14    
 T1   bee00c5  worst paths, W6 layout      +0.044 ns  \-        +0.078 ns  \-        \-   \-
 W7   a5990b9  release build, sign-off     +0.044 ns  0         +0.078 ns  14        0    910,631 um2
 R1   a5990b9  release run on W7's layout  +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
+E1   9fc5347  ECO 1 on W5's layout        +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
+W8   929af75  release build, 1.0 and ECO  +0.044 ns  0         +0.078 ns  14        0    910,631 um2
+R2   a44bdd7  release run on W8's ECO     +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -69,3 +72,13 @@ worst-paths`` on W6's database and parasitics.
 W7 is ``make signoff`` of release 1.0 in a fresh clone, and R1 is
 ``signoff run --release`` on the layout that W7 built: both SIGNOFF PASS,
 on the same layout as W5 and W6 (release.rst).
+
+E1 is the first build of ECO 1 (release 1.1) on W5's layout, with its own
+sign-off run: every check passed but the record, for which the ECO had no
+recorded figures yet (eco1.rst). W8 is ``make signoff`` of commit 929af75 in
+a fresh clone: it rebuilt release 1.0 byte for byte and signed it off, then
+built the ECO, the same layout as E1 byte for byte, and signed it off with
+``--record``. R2 is ``signoff run signoff/tseq-eco1.toml --release`` on W8's
+ECO layout, in the same clone once it held a44bdd7, which adds the recorded
+figures and changes nothing that the layout is built from: SIGNOFF PASS
+with 31 checks passed, record 19 of 19.
