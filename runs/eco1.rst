@@ -72,7 +72,12 @@ the metal fill on these four layers    Metal1 pins that were there)
                                        fill
 =====================================  ===============================================
 
-Eight masks change, from Via1 to Metal5. No cell instance differs.
+Eight masks change, from Via1 to Metal5. No cell instance differs. W8 ran
+the first version of this comparison (929af75), which counted every layer of
+a via cell that was placed anew and so also named Metal1 (13 of 44 layer
+and datatype pairs). The flat comparison of 5016cf1, run afterwards on W8's
+two GDS files, gives the table above (12 of 44), the same as a flat
+comparison of the whole die on E1's.
 
 Frozen figures
 --------------
