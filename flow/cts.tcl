@@ -37,6 +37,36 @@ proc mean_latency {clock scene} {
   }
   return [expr {$sum / $count}]
 }
+
+# A drop-in layout keeps the core clock's insertion that the chip balances
+# to: where a target is set, delay cells at the root of clk bring the tree's
+# mean latency up to it, each the slowest that does not overshoot it by more
+# than half the least shift
+if {$clk_latency_target ne ""} {
+  set clk_net [[$block findBTerm clk] getNet]
+  set before [mean_latency clk func_slow]
+  while {$clk_latency_target - [mean_latency clk func_slow] > $clock_shift_min / 2.0} {
+    set gap [expr {$clk_latency_target - [mean_latency clk func_slow]}]
+    set delay [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [$clk_net getName] \
+      -buffer_name clk_delay -net_name clk_delay]
+    set inst [$block findInst [get_full_name $delay]]
+    foreach cell $delay_cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      if {[mean_latency clk func_slow] - $clk_latency_target <= $clock_shift_min / 2.0} {
+        break
+      }
+    }
+    set_dont_touch $delay
+    set clk_net [[$block findBTerm clk] getNet]
+    if {[mean_latency clk func_slow] - $clk_latency_target > $clock_shift_min / 2.0} {
+      break
+    }
+  }
+  puts [format "cts: clk mean latency %.3f ns, %.3f ns before the root's delay cells, for a target of %.3f ns" \
+    [mean_latency clk func_slow] $before $clk_latency_target]
+}
+
 set core_latency [mean_latency clk func_slow]
 set ring_net [[$block findBTerm ring_clk] getNet]
 foreach cell $delay_cells {
@@ -57,7 +87,7 @@ puts [format "cts: ring_clk mean latency %.3f ns against %.3f ns of clk" \
   [mean_latency ring_clk func_slow] $core_latency]
 
 # SRAM clocks, shifted by the slack on both sides of each SRAM
-balance_sram_clocks func_slow cts
+balance_sram_clocks func_slow cts $sram_balance_below_cts
 detailed_placement
 estimate_parasitics -placement
 
@@ -65,7 +95,7 @@ sram_hold_uncertainty
 
 # Repair at both corners and in every mode
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $cts_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -55,7 +55,7 @@ extract routed
 # route of the nets that changed
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [list [worst_over_scenes max] [worst_over_scenes min]]
-  if {[lindex $before 0] >= 0 && [lindex $before 1] >= 0} {
+  if {[lindex $before 0] >= $eco_setup_goal && [lindex $before 1] >= 0} {
     break
   }
   global_route -start_incremental

@@ -15,9 +15,15 @@ source $rc_script
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+# A speed grade may buffer long nets ahead of setup repair
+estimate_parasitics -placement
+if {[llength $place_design_args]} {
+  repair_design {*}$place_design_args
+}
+
 # Setup repair resizes drivers, so slew is checked again behind it
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$place_repair_args
 repair_design -slew_margin $repair_slew_margin
 detailed_placement
 check_placement

@@ -136,6 +136,33 @@ report_checks -path_delay max -scene func_slow -to $mapq -fields {capacitance sl
 set worst_mapq [lindex [lsort -real [lmap pin $mapq {get_property $pin slack_max}]] 0]
 note [format "MAPQ       %d registers, worst slack %.3f ns" [llength $mapq] $worst_mapq]
 
+# Each SRAM's worst input (address, data, enables) and its read, whose
+# clock they share: moving the clock trades one for the other, so only
+# their sum tells whether the clock can close both
+set sram_table [open $out_dir/sram_slacks.rpt w]
+puts $sram_table "sram  inputs_ns  read_ns  sum_ns  worst_input_pin"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set worst_in 1e9
+  set worst_pin ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![$iterm isClocked]} {
+      set slack [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst_in} {
+        set worst_in $slack
+        set worst_pin [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  set read [find_timing_paths -from [get_pins $name/A_CLK] -scene func_slow -group_path_count 1 -endpoint_path_count 1]
+  set out_slack [get_property $read slack]
+  puts $sram_table [format "%s  %.3f  %.3f  %.3f  %s" $name $worst_in $out_slack [expr {$worst_in + $out_slack}] $worst_pin]
+}
+close $sram_table
+
 # Utilization: cells over the core less the macros, without fill and decap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -32,6 +32,9 @@ set spare_reach 150.0
 set spare_reach_plan 140.0
 
 # Clock tree
+# Mean latency of clk, late at the slow corner after the tree, that delay
+# cells at its root make up to; none for the release's own tree
+set clk_latency_target ""
 # The kit's fanout limit of 8 binds clock nets too.
 set cts_cluster_size 8
 set cts_cluster_diameter 60
@@ -52,6 +55,11 @@ set sram_input_margin 0.30
 set clock_shift_min 0.10
 # On the global routes only SRAMs with a side under this slack move
 set sram_balance_below 0.10
+# At the tree every SRAM may move; a speed grade can leave those alone
+# whose sides both keep this much. With the rule of sums on, an SRAM moves
+# only when its inputs and its read together keep both margins.
+set sram_balance_below_cts 1e9
+set sram_move_needs_sum 0
 set sram_clock_buffer sg13g2_buf_4
 # Delay cells for clock shifts, from the slowest down
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
@@ -61,6 +69,8 @@ set sram_hold_margin 0.10
 set sdc_hold_uncertainty 0.05
 set hold_margin 0.02
 set setup_margin 0.05
+# Setup aim of the repair after the clock tree
+set cts_setup_margin $setup_margin
 # Setup aim on the global routes, for what extraction at sign-off's slow
 # corner takes beyond the routes' estimate (0.5 ns on the map reads into
 # the first composition level in the first whole run of the new RTL)
@@ -91,6 +101,8 @@ set antenna_margin 15
 set drt_time_limit 5400
 # Rounds of repair and incremental route on extracted wires
 set eco_rounds 2
+# The rounds end once the worst setup slack reaches this
+set eco_setup_goal 0.0
 
 # Filler cells; metal and active fill are added to the GDS
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -179,6 +191,11 @@ proc balance_sram_clocks {scene tag {below 1e9}} {
   foreach {macro in_slack out_slack} $slacks {
     set name [$macro getName]
     if {min($in_slack, $out_slack) >= $below} {
+      continue
+    }
+    if {$::sram_move_needs_sum && $in_slack + $out_slack < $::sram_input_margin + $::sram_read_margin} {
+      puts [format "%s: %s keeps its clock: inputs %.3f ns and read %.3f ns together keep less than both margins" \
+        $tag $name $in_slack $out_slack]
       continue
     }
     set shift [expr {($out_slack - $in_slack) / 2.0}]
@@ -408,4 +425,9 @@ proc save_stage {stage} {
   file mkdir $::build_dir/$stage
   write_db $::build_dir/$stage/$::design.odb
   write_def $::build_dir/$stage/$::design.def
+}
+
+# A speed grade's own settings, read after these by that grade's build alone
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
 }

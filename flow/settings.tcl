@@ -134,6 +134,11 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 set tie_separation 0.5
 
+# Setup repair on the placement: no margin beyond the repair's own, and no
+# buffering for length alone (a speed grade sets these)
+set place_design_args {}
+set place_repair_args {}
+
 # Global routing, used for the congestion estimate after placement
 set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set grt_channel_adjustments {Metal3 0.3}
@@ -141,3 +146,8 @@ set grt_channel_adjustments {Metal3 0.3}
 # Floorplan check: utilization band at placement, before the clock tree
 # and timing repair add their 15%
 set check_util_band {36.0 46.0}
+
+# A speed grade's own settings, read after these by that grade's build alone
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -1,5 +1,6 @@
-# Everything that the block's runs share: release 1.0's layout
-# (signoff/tseq-layout.toml) and the ECO layouts
+# Everything that the block's runs share: release 1.0's layout and the ECO
+# layouts at 7.0 ns (signoff/tseq-modes.toml) and the 156.25 MHz grade
+# (signoff/tseq-156.toml)
 include = "signoff/tseq.limits.toml"
 # About 130,000 instances with fill cells: the tools get twice their time
 patience = 2
@@ -9,18 +10,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tseq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tseq_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/tseq_bist.sdc"]
 
 [[allow]]
 what = "latch"

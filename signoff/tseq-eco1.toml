@@ -1,6 +1,6 @@
 # Sign-off configuration of ECO 1 (release 1.1): the two-cycle trigger
 # pulse, made in metal alone on release 1.0's final layout
-include = "signoff/tseq-common.toml"
+include = "signoff/tseq-modes.toml"
 name = "tseq-eco1"
 design = "eco/tseq-eco1.json"
 

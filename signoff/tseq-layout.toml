@@ -1,7 +1,7 @@
 # Release 1.0's design and layout, shared by its sign-off configuration
 # (signoff/tseq.toml) and the run of the kit's extra DRC rules
 # (signoff/tseq-extra.toml)
-include = "signoff/tseq-common.toml"
+include = "signoff/tseq-modes.toml"
 design = "design.json"
 
 [vars]

@@ -78,7 +78,12 @@ endmodule
 
 module tseq_mbist_tb;
 
-  localparam realtime CLK_HALF  = 3.5;
+  // Core clock period: release 1.0's 7.0 ns unless the build names its
+  // grade's (make's SIM_PERIOD_NS)
+`ifndef TSEQ_PERIOD_NS
+`define TSEQ_PERIOD_NS 7.0
+`endif
+  localparam realtime CLK_HALF  = `TSEQ_PERIOD_NS / 2.0;
   localparam realtime RING_HALF = 20.0;
   localparam int      NODE      = 0;
   localparam int      MACROS    = 13;
