@@ -6,8 +6,8 @@
 ECO_BUILD := build/eco1
 ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCH := eco/tseq-eco1.patch
-ECO_RTL   := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BASE_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv)
+ECO_RTL   := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
+ECO_BASE_SOURCES := $(DESIGN_RTL) $(wildcard model/*.sv tb/*.sv)
 
 # The patched copy
 $(ECO_SRC)/patched: $(ECO_PATCH) $(ECO_BASE_SOURCES)

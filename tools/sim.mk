@@ -10,6 +10,8 @@ SCAN_CHAINS ?= $(BUILD)/scan/chains.txt
 SIM_DIR     ?= build/sim_v
 SIM_SEED    ?= 1
 SIM_MODELS  ?=
+# Core clock period of the netlist benches, in ns (a speed grade sets its own)
+SIM_PERIOD_NS ?= 7.0
 
 SIM_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -21,7 +23,7 @@ SIM_SRAMS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bis
 # Four states from X with zero-delay cells. The kit's files are libraries,
 # so that the bench is the only top.
 SIM_FLAGS = sim --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps \
-	-nospecify -DFUNCTIONAL --seed $(SIM_SEED) $(addprefix -v ,$(SIM_CELLS) $(SIM_SRAMS))
+	-nospecify -DFUNCTIONAL -DTSEQ_PERIOD_NS=$(SIM_PERIOD_NS) --seed $(SIM_SEED) $(addprefix -v ,$(SIM_CELLS) $(SIM_SRAMS))
 
 # $(call sim_run,FOLDER,PASS LINE) runs the bench listed in FOLDER/sources.f.
 # It passes only on exit 0 with the bench's pass line in the log.

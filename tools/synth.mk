@@ -3,7 +3,9 @@
 N_STATES ?= 10
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC ?= constraints/tseq_func.sdc
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Release 1.0's sources; a speed grade's build names its own patched copy
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(DESIGN_RTL)
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

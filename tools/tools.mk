@@ -17,3 +17,4 @@ include tools/sim.mk
 include tools/views.mk
 include tools/paths.mk
 include tools/eco.mk
+include tools/grade.mk

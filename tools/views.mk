@@ -8,7 +8,9 @@ export VIEWS_DB VIEWS_DIR
 VIEW_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES    := func shift bist
 VIEW_SETTINGS := flow/route_settings.tcl flow/settings.tcl
-VIEW_SDCS     := $(VIEW_MODES:%=constraints/tseq_%.sdc)
+VIEW_SDCS     ?= $(VIEW_MODES:%=constraints/tseq_%.sdc)
+# The functional mode's constraints, of which the models' copy is made
+VIEW_SDC_FUNC ?= constraints/tseq_func.sdc
 
 VIEW_LAYOUT := $(VIEWS_DIR)/tseq.lef $(VIEWS_DIR)/tseq.v $(VIEWS_DIR)/tseq_pg.v
 VIEW_SPEF   := $(VIEW_CORNERS:%=$(VIEWS_DIR)/tseq_%.spef)
@@ -34,7 +36,7 @@ $(VIEW_SPEF) $(VIEW_SDC) &: flow/views_spef.tcl $(VIEW_SETTINGS) $(VIEW_SDCS) $(
 
 # The models' constraints: functional mode without set_driving_cell, which
 # write_timing_model would count into every arc from the clock port
-$(VIEWS_DIR)/tseq_func_model.sdc: constraints/tseq_func.sdc
+$(VIEWS_DIR)/tseq_func_model.sdc: $(VIEW_SDC_FUNC)
 	@mkdir -p $(@D)
 	sed -e '/^[[:space:]]*set_driving_cell/{:a' -e '/\\$$/{N;ba' -e '}' -e 'd' -e '}' $< > $@
 	@! grep -q set_driving_cell $@
@@ -48,11 +50,12 @@ $(VIEWS_DIR)/tseq_%.lib: flow/views_liberty.tcl $(VIEW_SETTINGS) $(VIEWS_DIR)/ts
 .PHONY: views views-layout
 
 # The views of one layout, release 1.0's unless VIEWS_DB names another;
-# views builds those of the ECO layout as well (tools/eco.mk)
+# views builds those of the ECO layout (tools/eco.mk) and of the 156.25 MHz
+# grade (tools/grade.mk) as well
 views-layout: $(VIEW_LAYOUT) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_LIB)
 	@grep -h '^time:' $(VIEWS_DIR)/views_*.log
 
-views: views-layout eco-views
+views: views-layout eco-views grade-views
 
 # Read-back of the views as chip assembly reads them: a top of one tseq
 # timed from the Liberty model at each corner, against the block's own
@@ -66,7 +69,7 @@ export VIEWS_CHECK_FROM VIEWS_CHECK_SIGNOFF VIEWS_CHECK_DIR
 
 PYTHON ?= python3
 CHECK_VIEWS   := $(VIEWS_CHECK_FROM)/views
-CHECK_SCRIPTS := flow/views_ports.tcl flow/settings.tcl constraints/tseq_func.sdc
+CHECK_SCRIPTS := flow/views_ports.tcl flow/settings.tcl $(VIEW_SDC_FUNC)
 
 # $(call check_run,LOG NAME,COMMAND) runs one step with its log and run time
 define check_run

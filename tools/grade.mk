@@ -1,0 +1,74 @@
+# The 156.25 MHz grade (6.4 ns core clock), included by tools/tools.mk:
+# release 1.1's function, ECO 1's patched copy of the RTL, synthesized and
+# laid out anew by the release's stages with the grade's own settings,
+# constraints and build folder. Nothing here changes a rule of release 1.0
+# or 1.1; each target runs the release's rules in a make of its own.
+
+GRADE_BUILD         := build/tseq156
+GRADE_SETTINGS_FILE := flow/grade156.tcl
+GRADE_SDC_FUNC      := constraints/tseq156_func.sdc
+GRADE_SDCS          := $(GRADE_SDC_FUNC) constraints/tseq_shift.sdc constraints/tseq156_bist.sdc
+GRADE_SIGNOFF       := build/signoff/tseq-156
+
+# The release's rules, run on the grade's folder, sources, settings and
+# constraints
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) \
+	RTL_FILES="$(ECO_RTL)" SYNTH_SDC=$(GRADE_SDC_FUNC) \
+	LAYOUT_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS_FILE)" \
+	LAYOUT_SDC="$(GRADE_SDC_FUNC) constraints/tseq_shift.sdc" MODE_SDCS="$(GRADE_SDCS)" \
+	VIEW_SDC_FUNC=$(GRADE_SDC_FUNC) VIEW_SDCS="$(GRADE_SDCS)" SIM_PERIOD_NS=6.4 \
+	VIEWS_CHECK_SIGNOFF=$(GRADE_SIGNOFF) PATHS_SIGNOFF=$(GRADE_SIGNOFF)
+
+.PHONY: function-156 grade-synth grade-place grade-place-report grade-route grade-gds grade-views \
+	grade-own-checks grade-views-check grade-worst-paths grade-eq
+
+# The bench at 6.4 ns on the patched copy of the RTL
+function-156: eco-source
+	signoff run signoff/tseq-156.toml --only lock,design,bench -j 6 --out build/signoff/function-156
+
+grade-synth: eco-source
+	$(GRADE_MAKE) synth
+
+grade-place: eco-source
+	$(GRADE_MAKE) place
+
+grade-place-report: eco-source
+	$(GRADE_MAKE) place-report
+
+grade-route: eco-source
+	$(GRADE_MAKE) detail-route
+
+grade-gds: eco-source
+	$(GRADE_MAKE) gds final-image
+
+grade-eq: eco-source
+	$(GRADE_MAKE) eq NETLIST=$(GRADE_BUILD)/final/tseq.v EQ_DIR=$(GRADE_BUILD)/eq_final
+
+# Hand-off views of the grade's layout in its own folder. Its LEF is
+# compared with release 1.0's: a drop-in has the same outline, pins and
+# obstructions.
+grade-views: eco-source
+	$(GRADE_MAKE) views-layout
+	$(MAKE) $(BUILD)/views/tseq.lef
+	@if cmp -s $(BUILD)/views/tseq.lef $(GRADE_BUILD)/views/tseq.lef; then \
+		echo "tseq-156: LEF equal to release 1.0's ($$(md5sum < $(GRADE_BUILD)/views/tseq.lef | cut -c1-32))"; \
+	else \
+		diff $(BUILD)/views/tseq.lef $(GRADE_BUILD)/views/tseq.lef | head -40; \
+		echo "tseq-156: LEF differs from release 1.0's"; exit 1; \
+	fi
+
+# The own checks of the grade's final layout and netlist, the self-test at
+# 6.4 ns among them
+grade-own-checks: eco-source
+	$(GRADE_MAKE) own-checks
+
+grade-views-check: eco-source
+	$(GRADE_MAKE) views-check
+
+grade-worst-paths: eco-source
+	$(GRADE_MAKE) worst-paths
+
+.PHONY: signoff-156
+
+signoff-156: grade-gds grade-views grade-own-checks
+	signoff run signoff/tseq-156.toml -j 12 --out $(GRADE_SIGNOFF) $(SIGNOFF_FLAGS)
