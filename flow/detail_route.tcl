@@ -68,7 +68,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
   route_nets
   extract eco$round
-  if {[worst_over_scenes max] <= [lindex $before 0] && [worst_over_scenes min] <= [lindex $before 1]} {
+  if {!$eco_past_worse_rounds && [worst_over_scenes max] <= [lindex $before 0] \
+      && [worst_over_scenes min] <= [lindex $before 1]} {
     break
   }
 }

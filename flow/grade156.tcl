@@ -10,16 +10,18 @@ if {[info exists modes]} {
   set modes [list func $sdc_func shift $sdc_shift bist $sdc_bist]
 }
 
-# Setup repair on the placement aims 1.2 ns past zero. Release 1.0's map
+# Setup repair on the placement aims 1.5 ns past zero. Release 1.0's map
 # address paths (runs/clean-rebuild.rst, F1 to F5) lost about 0.9 ns from
 # the placement's estimate to the extracted layout: the clock tree's skew,
 # hold buffers at the SRAM pins and longer, heavier wires, charged by small
 # gates. With this aim the repair sizes and buffers those gates while the
-# cells can still move (placement trials GP1 to GP7 in runs/grade156.rst: a
-# margin of 0.9 left the worst lane's address 1.09 ns, 1.2 left 1.31 ns, for
-# 0.2% more cell area; buffering every net over 150 um, a higher price of
-# area for period, or a higher repair effort gained nothing more).
-set place_repair_args {-setup_margin 1.2}
+# cells can still move (placement trials GP1 to GP9 in runs/grade156.rst: a
+# margin of 0.9 left the worst lane's address 1.09 ns, 1.2 left 1.31 ns and
+# 1.5 left 1.37 ns with the other lanes 0.2 ns better, for 0.6% more cell
+# area, while 1.8 left 1.30 ns; buffering every net over 150 um, a higher
+# price of area for period, or a higher repair effort gained nothing more).
+# Run G2, with 1.2, still ended its address paths at -0.04 to +0.08 ns.
+set place_repair_args {-setup_margin 1.5}
 
 # After the tree, repair aims at 0.6 ns, the part of that loss still to come
 # from routing and extraction
@@ -49,6 +51,10 @@ set route_setup_margin 0.60
 # extraction, under the 0.05 ns margin
 set eco_setup_goal 0.05
 set eco_rounds 4
+# In G2 the third round lost 0.083 ns of what the second had gained and the
+# rounds stopped there, at -0.042 ns; a round after a worse one goes on from
+# where that left the layout
+set eco_past_worse_rounds 1
 
 # Clock insertion (design review S4): the chip balances the block's clock
 # pin to release 1.1's mean insertion. The grade's first tree (run G2) came

@@ -101,8 +101,10 @@ set antenna_margin 15
 set drt_time_limit 5400
 # Rounds of repair and incremental route on extracted wires
 set eco_rounds 2
-# The rounds end once the worst setup slack reaches this
+# The rounds end once the worst setup slack reaches this, or after a round
+# that gained nothing, unless rounds go on past those
 set eco_setup_goal 0.0
+set eco_past_worse_rounds 0
 
 # Filler cells; metal and active fill are added to the GDS
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
