@@ -1,7 +1,7 @@
 # Filler cells and the final database, DEF and netlist
 source flow/route_settings.tcl
 set ::clock_tree_built 1
-load_stage detail_route
+load_stage $final_from
 set out_dir $build_dir/final
 file mkdir $out_dir
 

@@ -106,6 +106,11 @@ set eco_rounds 2
 set eco_setup_goal 0.0
 set eco_past_worse_rounds 0
 
+# The routed stage that the final database is made from; a build may add a
+# timing ECO stage (flow/eco_timing.tcl) with its setup aim
+set final_from detail_route
+set eco_timing_margin 0.05
+
 # Filler cells; metal and active fill are added to the GDS
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
