@@ -17,7 +17,7 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) 
 	LAYOUT_SETTINGS="flow/settings.tcl $(GRADE_SETTINGS_FILE)" \
 	LAYOUT_SDC="$(GRADE_SDC_FUNC) constraints/tseq_shift.sdc" MODE_SDCS="$(GRADE_SDCS)" \
 	VIEW_SDC_FUNC=$(GRADE_SDC_FUNC) VIEW_SDCS="$(GRADE_SDCS)" SIM_PERIOD_NS=6.4 \
-	VIEWS_CHECK_SIGNOFF=$(GRADE_SIGNOFF) PATHS_SIGNOFF=$(GRADE_SIGNOFF)
+	VIEWS_CHECK_SIGNOFF=$(GRADE_SIGNOFF) PATHS_SIGNOFF=$(GRADE_SIGNOFF) FINAL_FROM=eco_timing
 
 .PHONY: function-156 grade-synth grade-place grade-place-report grade-route grade-gds grade-views \
 	grade-own-checks grade-views-check grade-worst-paths grade-eq
@@ -45,11 +45,11 @@ grade-eq: eco-source
 	$(GRADE_MAKE) eq NETLIST=$(GRADE_BUILD)/final/tseq.v EQ_DIR=$(GRADE_BUILD)/eq_final
 
 # Hand-off views of the grade's layout in its own folder. Its LEF is
-# compared with release 1.0's: a drop-in has the same outline, pins and
-# obstructions.
+# compared with release 1.0's, which make signoff builds first: a drop-in
+# has the same outline, pins and obstructions.
 grade-views: eco-source
 	$(GRADE_MAKE) views-layout
-	$(MAKE) $(BUILD)/views/tseq.lef
+	@test -f $(BUILD)/views/tseq.lef || { echo "tseq-156: release 1.0's LEF is not built (make views-layout)"; exit 1; }
 	@if cmp -s $(BUILD)/views/tseq.lef $(GRADE_BUILD)/views/tseq.lef; then \
 		echo "tseq-156: LEF equal to release 1.0's ($$(md5sum < $(GRADE_BUILD)/views/tseq.lef | cut -c1-32))"; \
 	else \

@@ -33,7 +33,16 @@ $(BUILD)/detail_route/tseq.odb: flow/detail_route.tcl $(ROUTE_SETTINGS) $(MODE_S
 	$(route_stage)
 	@grep -h -E '^(detail_route|final):' $(@D)/detail_route.log
 
-$(BUILD)/final/tseq.odb: flow/final.tcl $(ROUTE_SETTINGS) $(MODE_SDCS) $(BUILD)/detail_route/tseq.odb
+# A timing ECO on the routed database, for a build that names it as the
+# stage the final database comes from (FINAL_FROM, with final_from in its
+# settings)
+$(BUILD)/eco_timing/tseq.odb: flow/eco_timing.tcl $(ROUTE_SETTINGS) $(MODE_SDCS) $(BUILD)/detail_route/tseq.odb
+	$(route_stage)
+	@grep -h -E '^(eco_timing|before|sized|final):' $(@D)/eco_timing.log
+
+FINAL_FROM ?= detail_route
+
+$(BUILD)/final/tseq.odb: flow/final.tcl $(ROUTE_SETTINGS) $(MODE_SDCS) $(BUILD)/$(FINAL_FROM)/tseq.odb
 	$(route_stage)
 	@grep -h -E '^final:' $(@D)/final.log
 
