@@ -12,12 +12,13 @@ include tools/tools.mk
 .PHONY: test function function-eco1 marker timestamp eq-place early layout-checks sim-placed
 
 # What CI runs. The bench groups of both releases (bench, coverage and
-# mutants for 1.0, the bench for the ECO), the marker unit bench and the
+# mutants for 1.0, the bench for the ECO) and the 156.25 MHz grade's bench
+# at 6.4 ns (tools/grade.mk), the marker unit bench and the
 # timestamp carries need only the sources; the layout checks need the flow
 # through placement, its equivalence with the RTL, the early constraint
 # check, the floorplan check and the netlist simulations, each with its bad
 # cases.
-test: function function-eco1 marker timestamp layout-checks
+test: function function-eco1 function-156 marker timestamp layout-checks
 
 function:
 	signoff run signoff/tseq.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function

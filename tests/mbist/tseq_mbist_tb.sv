@@ -84,6 +84,7 @@ module tseq_mbist_tb;
 `define TSEQ_PERIOD_NS 7.0
 `endif
   localparam realtime CLK_HALF  = `TSEQ_PERIOD_NS / 2.0;
+  initial $display("NOTE core clock period %0.2f ns", 2.0 * CLK_HALF);
   localparam realtime RING_HALF = 20.0;
   localparam int      NODE      = 0;
   localparam int      MACROS    = 13;
