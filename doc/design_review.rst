@@ -133,3 +133,68 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        the node one ring cycle after it arrived.
      - bench ``ring`` (reads of 1 to 4 words back to back, between other
        nodes' frames, and map reads)
+
+Review of the 156.25 MHz grade
+------------------------------
+
+A review of the grade's budgets, modes and limits, given the requirements,
+the plan with its speed-grade section and the release records, found four
+faults. Runs are those of runs/grade156.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Lane 3's address path (+0.044 ns at 7.0 ns) and its read (+0.891 ns)
+       share one SRAM clock; at 6.4 ns their sum is -0.265 ns, so moving
+       the clock cannot close both, and the release's balancing would have
+       moved it 0.856 ns later and left the read at -0.565 ns.
+     - serious
+     - The grade's flow takes the gain from repair of the address paths
+       (a placement aim of 1.2 ns, then 0.6 ns at the tree and on the
+       global routes), no SRAM clock comes later than the tree gives it,
+       and a clock moves earlier only where a side keeps under 0.3 ns at
+       the tree and both sides together keep both margins. The event-code
+       paths were judged at placement.
+     - placement trials GP1 to GP9 (every lane's address gains over
+       0.56 ns from an aim of 0.9 ns); the tree stage's log of G2 (which
+       clocks moved and why)
+   * - S2
+     - Repairing to the margin in the shared flow would add a round to
+       release 1.0's build, change its final database and with it ECO 1's
+       base.
+     - serious
+     - Every grade setting is in files only the grade's build reads
+       (flow/grade156.tcl, its SDCs, build/tseq156, signoff/tseq-156.toml);
+       each hook in the release's scripts defaults to the release's
+       behaviour; ``make signoff`` compares both releases' netlists and
+       final DEF with W8's before it builds the grade.
+     - run C1 (releases 1.0 and 1.1 byte for byte after the hooks);
+       ``make layouts-unchanged`` in ``make signoff``, failing on a bad
+       list
+   * - S3
+     - A register stage inside the event tree makes the trigger latency 9
+       cycles, which is not a drop-in.
+     - serious
+     - The grade keeps release 1.1's RTL and its latency of exactly 8
+       cycles; no RTL step was needed, since the event-code paths gained
+       the 0.56 ns at placement.
+     - the locked bench at 6.4 ns (``make function-156``: latency 8)
+   * - S4
+     - The chip balances the block's clock pin to release 1.1's mean
+       insertion, and ``smp_data`` keeps 0.19 ns of hold against it at
+       fast; a tree 0.2 ns earlier or later breaks the drop-in.
+     - minor
+     - The grade keeps the tree that its layout gives, and
+       doc/integration.rst gives its mean insertion at each corner and
+       the hold of ``smp_data`` against it, for the chip to balance to.
+       Delay cells at the root (run G3) could only add latency, and G3's
+       own tree came out 0.45 ns later than G2's.
+     - sign-off's clocks check of the grade (run G2E);
+       doc/integration.rst, 156.25 MHz grade

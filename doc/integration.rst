@@ -7,8 +7,8 @@ southern half of its east edge towards the serializers, the trigger and the
 control ring sit at the north edge and the scan ports at the south edge. The
 supply comes in at five VDD and five VSS taps on each of the north and south
 edges, at the places fixed by the power plan of the chip. The block needs
-``clk`` at 7.0 ns and ``ring_clk`` at 40 ns, both balanced to its mean clock
-arrival.
+``clk`` at 7.0 ns (6.4 ns for the 156.25 MHz grade) and ``ring_clk`` at
+40 ns, both balanced to its mean clock arrival.
 
 Every figure on this page names the run that made it. W7 is ``make
 signoff`` of release 1.0 (commit a5990b9) in a fresh clone, which built the
@@ -42,6 +42,84 @@ build/eco1/views (``make gds views`` builds both releases). Only
 Every other figure on this page holds for both releases: the ECO moved no
 cell and changed no supply, and its sign-off gave the same worst slacks,
 power and drop.
+
+The 156.25 MHz grade
+--------------------
+
+The grade runs ``clk`` at 6.4 ns (interface.rst, Ports) with release 1.1's
+function, and it is laid out anew inside the same outline. Chip assembly
+takes, by core clock:
+
+=============  ===================================  =======================
+Core clock     GDS                                  Views
+=============  ===================================  =======================
+7.0 ns         build/eco1/final/tseq.gds (1.1)      build/eco1/views
+6.4 ns         build/tseq156/final/tseq.gds (2.0)   build/tseq156/views
+=============  ===================================  =======================
+
+``make gds views`` builds both releases and the grade. Figures in this
+section are from run G4, the grade's sign-off on the layout of run G2E
+(runs/grade156.rst).
+
+- Outline, pins, pin order, supply taps and the TopVia1 to TopMetal2 grid
+  are release 1.0's: sign-off's frozen check against release 1.0's final
+  layout found 0 changes in each. The LEF's outline, pins, pin shapes and
+  obstructions are release 1.0's; only the antenna figures of the pins
+  differ (``ANTENNAPARTIALMETALAREA`` and its kin, ``ANTENNADIFFAREA``,
+  ``ANTENNAGATEAREA`` and the area ratios), since the wire from each pin
+  to its port buffer is routed anew (``make grade-views`` compares the two
+  and fails on any other difference; build/tseq156/views/lef_diff.txt).
+- The port budgets outside the block keep their values in ns (Port
+  budgets, below); what is left for the block at 6.4 ns is in spec.rst,
+  Speed grade.
+- The grade's clock tree is its own, and its mean insertion differs from
+  release 1.1's:
+
+========  ===============  ===========  ==============  ==========
+Clock     Corner           Grade (G4)   Release 1.1     Difference
+========  ===============  ===========  ==============  ==========
+clk       slow_1p08V_125C  1.755 ns     2.022 ns        -0.267 ns
+clk       typ_1p20V_25C    1.134 ns     1.280 ns        -0.146 ns
+clk       fast_1p32V_m40C  0.778 ns     0.855 ns        -0.077 ns
+ring_clk  slow_1p08V_125C  1.634 ns     1.981 ns        -0.347 ns
+ring_clk  typ_1p20V_25C    1.060 ns     1.285 ns        -0.225 ns
+ring_clk  fast_1p32V_m40C  0.738 ns     0.887 ns        -0.149 ns
+========  ===============  ===========  ==============  ==========
+
+  The chip balances the grade to the grade's own means, as the Clocks
+  section below says for release 1.0: the constraints count every budget
+  from the grade's mean arrival. The port registers of ``clk`` lie within
+  0.211 ns of the mean at slow, 0.157 ns at typical and 0.148 ns at fast.
+  Balanced so, ``smp_data`` keeps +0.072 ns of hold at the fast corner
+  (path H1 of ``make grade-worst-paths``, with the 0.0 ns minimum outside
+  and 0.05 ns of uncertainty) and +0.093 ns of setup at slow (F5). A chip
+  balanced to release 1.1's means instead would clock the grade's
+  registers 0.267 ns (slow) to 0.077 ns (fast) early: ``smp_data`` would
+  gain that much hold but miss setup by about 0.17 ns at slow, so the chip
+  takes the grade's own balance.
+
+  Sign-off's worst slack of each port group at the grade's balance, with
+  the budgets outside as for release 1.0 (run G4, read back from the views
+  in ``make grade-views-check``, where the Liberty model agrees within the
+  clock's difference):
+
+  =====================  ===============  ==============
+  Ports                  Setup, slow      Hold, fast
+  =====================  ===============  ==============
+  ``smp_*`` (inputs)     +0.093 ns        +0.073 ns
+  ``cap_ready``          +0.748 ns        +0.234 ns
+  ``cap_data``,          +1.354 ns        +0.139 ns
+  ``cap_valid``
+  ``trig_*``             +0.938 ns        +0.372 ns
+  ``ring_in_*``          +15.712 ns       +0.156 ns
+  ``ring_out_*``         +22.641 ns       +0.099 ns
+  =====================  ===============  ==============
+
+- Workload power at the typical corner is 224.9 mW (macros 110.2 mW, clock
+  network 22.3 mW, registers 71.6 mW, logic 20.8 mW, leakage 0.02 mW),
+  against 203.7 mW for release 1.0; the workload run is 5,000 cycles of
+  6.4 ns. The drop at that power is 1.06% on VDD and 1.13% on VSS
+  (limit 1.6%), 1.33% and 1.41% when scaled to 1.25 times the power.
 
 Outline and pins
 ----------------

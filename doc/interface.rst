@@ -12,7 +12,7 @@ Ports
 ==================  ===  =====  ========  ==================================================
 Port                Dir  Width  Clock     Meaning
 ==================  ===  =====  ========  ==================================================
-``clk``             in   1      \-        core clock, 7.0 ns
+``clk``             in   1      \-        core clock, 7.0 ns (6.4 ns in the 156.25 MHz grade)
 ``rst_n``           in   1      \-        core reset, asserted low asynchronously
 ``smp_data``        in   256    clk       sample i, channel c at bit 32i+c, sample 0 oldest
 ``smp_valid``       in   1      clk       the cycle carries a group of eight samples
@@ -34,6 +34,11 @@ Port                Dir  Width  Clock     Meaning
 ``scan_in``         in   16     \-        scan chain inputs
 ``scan_out``        out  16     \-        scan chain outputs (held low before scan insertion)
 ==================  ===  =====  ========  ==================================================
+
+The 156.25 MHz grade has the same ports, pins, protocols, registers and
+latencies as release 1.1; only the period of ``clk`` differs (6.4 ns in
+functional use and self-test, 40 ns in scan shift as before). The port
+budgets outside the block keep their values in ns (integration.rst).
 
 A transfer on the capture link takes place in a cycle in which ``cap_valid``
 and ``cap_ready`` are both high. Once ``cap_valid`` is high it stays high,
@@ -123,6 +128,9 @@ Trigger output
 
   Release 1.0 (before ECO 1) drives ``trig_out`` for one cycle, with
   ``trig_sample`` valid in that cycle only. Its latency is the same.
+
+  The 156.25 MHz grade behaves as release 1.1: a two-cycle pulse, 8 cycles
+  of latency, cycles of 6.4 ns.
 
 Capture entries
 ---------------
@@ -343,7 +351,8 @@ Cycles            Self-test
 5,128             the state reads idle
 ================  ==============================================
 
-A whole run thus takes 5,127 cycles, 35.9 us at 7.0 ns. An abort executed
+A whole run thus takes 5,127 cycles, 35.9 us at 7.0 ns and 32.8 us at
+6.4 ns. An abort executed
 in cycle n, counted in the same way, stops the test when n is at most 5,122,
 the cycle of the last operation. From cycle 5,123 on it no longer stops
 anything, and the test ends with done in cycle 5,127. A read of STATUS

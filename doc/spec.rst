@@ -345,6 +345,70 @@ cells can only be tested over two capture cycles, through the trigger
 register. That is at most 62 of the block's 355,376 stuck-at faults on cell
 pins (0.017%).
 
+Speed grade: 156.25 MHz
+-----------------------
+
+A second grade serves a front end sampling at 1.25 GS/s: ``clk`` is 6.4 ns
+(156.25 MHz) in func and bist, where the memory self-test runs at speed,
+and stays 40 ns in shift; ``ring_clk`` stays 40 ns. It has release 1.1's
+function and pipeline, so the trigger still leaves exactly 8 cycles after
+its group, and it is a drop-in for release 1.1: the outline, pins, pin
+order, supply taps and the TopVia1 to TopMetal2 grid are release 1.0's.
+Everything inside
+the outline is laid out anew from a synthesis of release 1.1's RTL against
+the grade's constraints (constraints/tseq156_func.sdc and
+constraints/tseq156_bist.sdc), with settings of its own
+(flow/grade156.tcl). Uncertainty, on-chip variation, corners, port budgets
+in ns and every limit stay as for release 1.0; the crossings and the
+asynchronous resets are bounded by one core period, 6.4 ns, with the reason
+in the SDC's comments.
+
+==========  ========  ========  ==========================  =======================================
+Mode        clk       ring_clk  Held                        Checks
+==========  ========  ========  ==========================  =======================================
+func        6.4 ns    40 ns     scan_en 0, test_mode 0      setup at slow, hold at slow and fast
+shift       40 ns     40 ns     scan_en 1, test_mode 1      chains through clock gates and lockups
+bist        6.4 ns    40 ns     scan_en 0, test_mode 0,     macros driven through their BIST ports
+                                self-test active            at speed
+==========  ========  ========  ==========================  =======================================
+
+Timing budget at 6.4 ns:
+
+=============================  ===========================================  ===========
+Path                           Budget at the slow corner, 6.4 ns            At 7.0 ns
+=============================  ===========================================  ===========
+SRAM read into ``MAPQ`` and    6.4 - 5.22 x 1.05 - 0.2 = 0.72 ns for setup  1.32 ns
+the capture read into its      and wire
+register
+Sample bus into ``in_data``    6.4 - 4.55 - 0.2 = 1.65 ns from pin to flop  2.25 ns
+``trig_out`` and               6.4 - 3.85 - 0.2 = 2.35 ns                   2.95 ns
+``trig_sample`` to the pins
+Capture link to the pins       6.4 - 3.15 - 0.2 = 3.05 ns                   3.65 ns
+``cap_ready`` into the skid    6.4 - 2.8 - 0.2 = 3.4 ns                     4.0 ns
+buffer
+Ring ports                     16 ns of the 40 ns ring cycle                16 ns
+Event code to the map address  6.2 ns less OCV and setup; release 1.0's     \-
+and every other register path  layout kept +0.044 ns at 7.0 ns, so these
+                               paths must gain about 0.56 ns
+=============================  ===========================================  ===========
+
+The gain comes from the flow, not the floorplan or the RTL. Release 1.0's
+worst path spent about 3.5 ns of its 7.3 ns charging long wires from small
+gates in the event trees and at the channel mouths (runs/clean-rebuild.rst,
+F1), and its repairs stopped at zero. The grade's flow repairs the placement
+towards 1.2 ns of setup slack, the tree and the global routes towards
+0.6 ns and the extracted wires towards the 0.05 ns margin, and a timing ECO
+on the routed database sizes the drivers of the last paths under that
+margin; it moves no SRAM clock later than its tree gives, since each lane's
+address and read share one clock and at 6.4 ns cannot both be mended by
+moving it (design review S1). The event-code paths were judged at placement
+and gained over 0.56 ns there, so the RTL and its 8-cycle latency stay
+(S3). The grade's clock tree is its own, so the chip balances the grade to
+its own insertion delay (integration.rst). Workload power scales
+with the clock, about 203.7 x 7.0 / 6.4 = 223 mW plus the repair cells, and
+the drop should stay near 1.15%, under the 1.6% limit. runs/grade156.rst
+records the grade's runs.
+
 Hand-off
 --------
 

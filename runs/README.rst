@@ -38,6 +38,20 @@ R1   a5990b9  release run on W7's layout  +0.044 ns  0         +0.078 ns  \-    
 E1   9fc5347  ECO 1 on W5's layout        +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
 W8   929af75  release build, 1.0 and ECO  +0.044 ns  0         +0.078 ns  14        0    910,631 um2
 R2   a44bdd7  release run on W8's ECO     +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
+G1   \-       grade: synthesis, place     -0.001 ns  -0.001    \-         12,970    \-   819,877 um2
+GP3  \-       grade: place, aim 0.9 ns    +0.007 ns  0         \-         \-        \-   822,023 um2
+GP4  \-       grade: place, aim 1.2 ns    +0.005 ns  0         \-         \-        \-   823,480 um2
+GP8  \-       grade: place, aim 1.5 ns    -0.048 ns  -0.052    \-         \-        \-   827,325 um2
+C1   034f665  releases rebuilt, compared  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
+G2   \-       grade: detailed route       -0.042 ns  -0.042    +0.068 ns  14        0    917,722 um2
+G3   6c40786  grade: global route         -2.826 ns  -25.6 ns  -0.284 ns  4         \-   \-
+C2   12b89e8  release 1.0 rebuilt         +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
+G2E  6685767  grade: ECO, sign-off        +0.090 ns  0         +0.072 ns  14        0    917,774 um2
+M2   01efad3  grade: bench, mutants       \-         \-        \-         \-        \-   \-
+G4   01efad3  grade: sign-off             +0.090 ns  0         +0.072 ns  14        0    917,774 um2
+T2   01efad3  grade: worst paths, G4      +0.090 ns  \-        +0.072 ns  \-        \-   \-
+V2   01efad3  grade: views read back      \-         \-        \-         \-        \-   \-
+C3   6685767  grade rebuilt to routing    -0.042 ns  -0.042    +0.068 ns  14        0    917,722 um2
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -82,3 +96,19 @@ built the ECO, the same layout as E1 byte for byte, and signed it off with
 ECO layout, in the same clone once it held a44bdd7, which adds the recorded
 figures and changes nothing that the layout is built from: SIGNOFF PASS
 with 31 checks passed, record 19 of 19.
+
+G1 to G4, GP, M and C runs belong to the 156.25 MHz grade (grade156.rst),
+whose setup is timed at 6.4 ns. G1 synthesized and placed the grade with
+the release's placement settings; GP1 to GP9 are trials of the placement
+repair's aim on G1's legal placement (GP3, GP4 and GP8 shown). G1, the GP
+trials and G2 ran on the working tree before commit 6f27fa5; G2's settings
+are those that flow/grade156.tcl holds now, and its TNS and hold are by the
+routing stage's own extraction. G3 tried four changes and was stopped at the
+global route. C1 rebuilt both releases in a fresh clone of 034f665 and C2
+release 1.0 in the development build at 12b89e8: final DEF and netlists
+equal to W8's. G2E mended G2's last miss by the timing ECO and ran the
+grade's own checks and sign-off, which failed on mutants alone; M2 checked
+the grade's new bench runs; G4 is the grade's sign-off with them, T2
+``make grade-worst-paths`` and V2 ``make grade-views-check`` on G4. C3
+rebuilt the grade in a fresh clone through detailed routing: its netlist
+and routed DEF are G2's byte for byte.

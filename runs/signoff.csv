@@ -16,6 +16,23 @@ tseq,setup_slack_ns,0.043688
 tseq,synth_cells,34153
 tseq,timed_endpoints,52351
 tseq,wire_length_um,5.19522e+06
+tseq-156,bench_acquisition_end_ns,87129.6
+tseq-156,bench_acquisition_start_ns,55129.6
+tseq-156,bench_groups_per_cycle,1
+tseq-156,bench_trigger_latency_cycles,8
+tseq-156,cell_area_um2,917774
+tseq-156,core_area_um2,3.152e+06
+tseq-156,die_area_um2,3.24876e+06
+tseq-156,excepted_endpoints,680
+tseq-156,exceptions,19
+tseq-156,hold_slack_ns,0.072466
+tseq-156,max_delays_ns,6.4
+tseq-156,period_ns,6.4
+tseq-156,power_mw,224.937
+tseq-156,setup_slack_ns,0.090174
+tseq-156,synth_cells,33345
+tseq-156,timed_endpoints,52360
+tseq-156,wire_length_um,5.55897e+06
 tseq-eco1,bench_acquisition_end_ns,90174
 tseq-eco1,bench_acquisition_start_ns,55174
 tseq-eco1,bench_groups_per_cycle,1
