@@ -80,6 +80,13 @@ grade-views-check: eco-source
 grade-worst-paths: eco-source
 	$(GRADE_MAKE) worst-paths
 
+.PHONY: grade-readme-image
+
+# The README's picture of the grade's layout; IMAGE_RUN names the run that
+# made it
+grade-readme-image: eco-source
+	$(GRADE_MAKE) readme-image README_IMAGE=doc/tseq156.png FINAL_DEF=$(GRADE_BUILD)/final/tseq.def
+
 .PHONY: signoff-156
 
 signoff-156: grade-gds grade-views grade-own-checks

@@ -72,6 +72,7 @@ $(BUILD)/final/tseq.png: flow/image.tcl $(BUILD)/final/tseq.odb
 # copy needs it.
 FINAL_DEF ?= $(BUILD)/final/tseq.def
 IMAGE_RUN ?=
+README_IMAGE ?= doc/tseq.png
 
 $(BUILD)/final/tseq.def: $(BUILD)/final/tseq.odb ;
 
@@ -108,7 +109,7 @@ final-image: $(BUILD)/final/tseq.png $(BUILD)/final/tseq_floorplan.png
 readme-image: flow/floorplan_image.py $(FINAL_DEF)
 	$(if $(IMAGE_RUN),,$(error readme-image needs IMAGE_RUN, the run that made $(FINAL_DEF)))
 	$(floorplan_image)
-	cp $(BUILD)/final/tseq_floorplan.png doc/tseq.png
+	cp $(BUILD)/final/tseq_floorplan.png $(README_IMAGE)
 
 # The project's own measurements of the final layout
 check-physical: $(BUILD)/final/tseq.odb
