@@ -50,23 +50,30 @@ sim-placed: $(BUILD)/place/tseq.v
 early: $(BUILD)/place/tseq.def
 	signoff run signoff/tseq.toml --early $(BUILD)/place/tseq.def --out build/signoff/early
 
-.PHONY: signoff signoff-release signoff-eco1 own-checks layouts-unchanged
+.PHONY: signoff signoff-release signoff-eco1 own-checks layouts-unchanged grade-unchanged
 
 # Every stage from the netlist to the filled GDS, the hand-off views, the
 # project's own checks of the final layout and netlist, then the sign-off
 # run: first of release 1.0, then of the ECO made on its layout, then of the
 # 156.25 MHz grade (tools/grade.mk). The own checks go first, since a
 # failing sign-off stops make. Releases 1.0 and 1.1 must come out as signed
-# off, byte for byte, before the grade is built.
+# off, byte for byte, before the grade is built, and the grade as run G4
+# signed it off.
 signoff: signoff-release
 	$(MAKE) signoff-eco1
 	$(MAKE) layouts-unchanged
 	$(MAKE) signoff-156
+	$(MAKE) grade-unchanged
 
 # The synthesis netlists, final DEF and final netlists of releases 1.0 and
 # 1.1 against those of run W8 (runs/layouts.md5)
 layouts-unchanged:
 	md5sum -c runs/layouts.md5
+
+# The grade's synthesis netlist, final DEF and final netlist against those
+# that run G4 signed off (runs/grade156.md5)
+grade-unchanged:
+	md5sum -c runs/grade156.md5
 
 signoff-release: gds final-image views-layout own-checks
 	signoff run signoff/tseq.toml -j 12 --out build/signoff/tseq $(SIGNOFF_FLAGS)

@@ -51,7 +51,7 @@ M2   01efad3  grade: bench, mutants       \-         \-        \-         \-    
 G4   01efad3  grade: sign-off             +0.090 ns  0         +0.072 ns  14        0    917,774 um2
 T2   01efad3  grade: worst paths, G4      +0.090 ns  \-        +0.072 ns  \-        \-   \-
 V2   01efad3  grade: views read back      \-         \-        \-         \-        \-   \-
-C3   6685767  grade rebuilt to routing    -0.042 ns  -0.042    +0.068 ns  14        0    917,722 um2
+C3   6685767  grade rebuilt, final        +0.054 ns  0         +0.065 ns  14        0    917,774 um2
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -110,5 +110,6 @@ equal to W8's. G2E mended G2's last miss by the timing ECO and ran the
 grade's own checks and sign-off, which failed on mutants alone; M2 checked
 the grade's new bench runs; G4 is the grade's sign-off with them, T2
 ``make grade-worst-paths`` and V2 ``make grade-views-check`` on G4. C3
-rebuilt the grade in a fresh clone through detailed routing: its netlist
-and routed DEF are G2's byte for byte.
+rebuilt the grade in a fresh clone: its netlist and routed DEF are G2's,
+and its final DEF and netlist G2E's, byte for byte (slack by the routing
+stage's extraction).

@@ -139,7 +139,11 @@ build folder, at the pinned 8 threads (2,548 s). Its synthesis netlist
 (md5 2d40cf18...) and its routed DEF (md5 0671aca2...) are G2's byte for
 byte, and its stages printed G2's figures (-2.387 ns after the global
 route's repairs; -1.688, -0.247, +0.040, -0.043 ns on the extracted
-wires), so the committed settings give G2's layout.
+wires), so the committed settings give G2's layout. In the same clone
+``make grade-gds`` then ran the timing ECO (-0.042 to +0.054 ns, 389 s),
+the final stage, the GDS and fill: the final DEF (md5 7aa3dcfd...) and
+netlist (md5 4b70c19f...) are those that G2E built and G4 signed off, byte
+for byte.
 
 Run G3: four changes, stopped at the global route
 -------------------------------------------------
@@ -339,3 +343,13 @@ model's port timing at each corner agrees with sign-off's within the
 clock-tree difference (PASS timing, 57 figures in 3 corners), the GDS
 matches the LEF's outline and its 645 pin shapes, and each of the six bad
 inputs fails as it must.
+
+runs/grade156.md5 holds the md5 sums of G2E's synthesis netlist, final DEF
+and final netlist, written by ``md5sum`` from G2E's build; ``make signoff``
+compares the grade that it builds with them (``make grade-unchanged``)
+after the grade's sign-off run, and a copy with one digit changed fails it
+(``build/tseq156/final/tseq.def: FAILED``, exit 1).
+
+signoff/tseq-156.toml now takes everything but its name and its deck
+setting from signoff/tseq-156-layout.toml, which signoff/tseq-156-extra.toml
+shares to run the kit's extra DRC rules on the grade's layout.
