@@ -6,7 +6,8 @@ slow corner in func (bist where it differs), hold is not judged before the
 clock tree, overflow is the global-route estimate in tracks, and area is the
 standard-cell area without the macros. Records: synthesis-size.rst,
 placement-timing.rst, first-signoff.rst, second-signoff.rst, extra-drc.rst,
-views-read.rst, clean-rebuild.rst, release.rst and eco1.rst. From W2 on,
+views-read.rst, clean-rebuild.rst, release.rst, eco1.rst and grade156.rst
+(the 156.25 MHz grade, whose setup is timed at 6.4 ns). From W2 on,
 overflow is that after the global route's repair, and runs/signoff.csv holds
 the figures that the last whole run recorded.
 
@@ -52,6 +53,7 @@ G4   01efad3  grade: sign-off             +0.090 ns  0         +0.072 ns  14    
 T2   01efad3  grade: worst paths, G4      +0.090 ns  \-        +0.072 ns  \-        \-   \-
 V2   01efad3  grade: views read back      \-         \-        \-         \-        \-   \-
 C3   6685767  grade rebuilt, final        +0.054 ns  0         +0.065 ns  14        0    917,774 um2
+X2   f95244f  extra DRC rules, grade      \-         \-        \-         \-        0    \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -112,4 +114,5 @@ the grade's new bench runs; G4 is the grade's sign-off with them, T2
 ``make grade-worst-paths`` and V2 ``make grade-views-check`` on G4. C3
 rebuilt the grade in a fresh clone: its netlist and routed DEF are G2's,
 and its final DEF and netlist G2E's, byte for byte (slack by the routing
-stage's extraction).
+stage's extraction). X2 ran the kit's extra DRC rules on the grade's layout
+with signoff/tseq-156-extra.toml: no marker (extra-drc.rst).

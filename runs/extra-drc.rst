@@ -29,3 +29,26 @@ The deck's own summaries agree: every part of the extra rules ends with
 2,309 s on one core. The SRAMs are the kit's and were checked as black boxes,
 as in every sign-off run. No marker class needed a fix in the layout
 scripts.
+
+The 156.25 MHz grade (run X2)
+-----------------------------
+
+X2 ran the same rules on the grade's final layout of G2E (the one that G4
+signed off; DEF md5 7aa3dcfd...), through signoff/tseq-156-extra.toml,
+which shares signoff/tseq-156-layout.toml with the grade's sign-off:
+
+::
+
+   signoff run signoff/tseq-156-extra.toml --only drc --out build/signoff/tseq-156-extra
+
+=====================================  =========  ========
+Item                                   Result     Time
+=====================================  =========  ========
+GDS against the database               0 missing  \-
+rule decks with density and the        0 markers  3,307 s
+extra rules
+=====================================  =========  ========
+
+Each of the six parts of the extra rules ends with "Number of DRC errors for
+maximum rule set: 0". The SRAMs were checked as black boxes. X2 ran on
+commit f95244f's configuration while another run shared the machine.
