@@ -54,6 +54,7 @@ T2   01efad3  grade: worst paths, G4      +0.090 ns  \-        +0.072 ns  \-    
 V2   01efad3  grade: views read back      \-         \-        \-         \-        \-   \-
 C3   6685767  grade rebuilt, final        +0.054 ns  0         +0.065 ns  14        0    917,774 um2
 X2   f95244f  extra DRC rules, grade      \-         \-        \-         \-        0    \-
+X3   125aa1e  extra DRC rules, ECO 1      \-         \-        \-         \-        0    \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -115,4 +116,5 @@ the grade's new bench runs; G4 is the grade's sign-off with them, T2
 rebuilt the grade in a fresh clone: its netlist and routed DEF are G2's,
 and its final DEF and netlist G2E's, byte for byte (slack by the routing
 stage's extraction). X2 ran the kit's extra DRC rules on the grade's layout
-with signoff/tseq-156-extra.toml: no marker (extra-drc.rst).
+with signoff/tseq-156-extra.toml, and X3 on ECO 1's layout with
+signoff/tseq-eco1-extra.toml: no marker in either (extra-drc.rst).

@@ -52,3 +52,26 @@ extra rules
 Each of the six parts of the extra rules ends with "Number of DRC errors for
 maximum rule set: 0". The SRAMs were checked as black boxes. X2 ran on
 commit f95244f's configuration while another run shared the machine.
+
+ECO 1's layout (run X3)
+-----------------------
+
+X3 ran the same rules on the ECO layout of release 1.1 (build/eco1/final,
+DEF md5 2477fe80..., W8's byte for byte), through
+signoff/tseq-eco1-extra.toml, which shares signoff/tseq-eco1-layout.toml
+with the ECO's sign-off:
+
+::
+
+   signoff run signoff/tseq-eco1-extra.toml --only drc --out build/signoff/tseq-eco1-extra
+
+=====================================  =========  ========
+Item                                   Result     Time
+=====================================  =========  ========
+GDS against the database               0 missing  \-
+rule decks with density and the        0 markers  2,542 s
+extra rules
+=====================================  =========  ========
+
+Each of the six parts of the extra rules ends with "Number of DRC errors for
+maximum rule set: 0". X3 ran on commit 125aa1e's configuration.
