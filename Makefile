@@ -50,7 +50,8 @@ sim-placed: $(BUILD)/place/tseq.v
 early: $(BUILD)/place/tseq.def
 	signoff run signoff/tseq.toml --early $(BUILD)/place/tseq.def --out build/signoff/early
 
-.PHONY: signoff signoff-release signoff-eco1 own-checks layouts-unchanged grade-unchanged
+.PHONY: signoff signoff-release signoff-eco1 own-checks layouts-unchanged grade-unchanged \
+	power-corners
 
 # Every stage from the netlist to the filled GDS, the hand-off views, the
 # project's own checks of the final layout and netlist, then the sign-off
@@ -74,6 +75,19 @@ layouts-unchanged:
 # that run G4 signed off (runs/grade156.md5)
 grade-unchanged:
 	md5sum -c runs/grade156.md5
+
+# Workload power and static drop of release 1.1 and of the grade at the slow
+# and fast corners (runs/power-corners.rst), by sign-off's power and drop
+# checks alone, on the layouts that make signoff built
+POWER_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+power-corners:
+	for c in $(POWER_CORNERS); do \
+		signoff run signoff/tseq-eco1-power.toml --only power,ir -j 4 \
+			-D power_corner=$$c --out build/signoff/eco1-power-$$c || exit 1; \
+		signoff run signoff/tseq-156-power.toml --only power,ir -j 4 \
+			-D power_corner=$$c --out build/signoff/grade-power-$$c || exit 1; \
+	done
 
 signoff-release: gds final-image views-layout own-checks
 	signoff run signoff/tseq.toml -j 12 --out build/signoff/tseq $(SIGNOFF_FLAGS)

@@ -119,7 +119,10 @@ ring_clk  fast_1p32V_m40C  0.738 ns     0.887 ns        -0.149 ns
   network 22.3 mW, registers 71.6 mW, logic 20.8 mW, leakage 0.02 mW),
   against 203.7 mW for release 1.0; the workload run is 5,000 cycles of
   6.4 ns. The drop at that power is 1.06% on VDD and 1.13% on VSS
-  (limit 1.6%), 1.33% and 1.41% when scaled to 1.25 times the power.
+  (limit 1.6%), 1.33% and 1.41% when scaled to 1.25 times the power. At
+  the slow corner the power is 187.1 mW and the drop 1.10% and 1.16% (run
+  PC1); at the fast corner 281.6 mW, 1.09% and 1.16% (run PC2); at most
+  1.45% at 1.25 times the power (runs/power-corners.rst).
 
 Outline and pins
 ----------------
@@ -230,15 +233,17 @@ VSS    220.71, 515.07, 809.43, 1,103.79, 1,398.15           north and  W7
 The workload power is the figure of sign-off for the ``workload`` run of the
 bench (seed 1) on the final netlist, counted over its full-rate part (one
 group per cycle, 55,174 to 90,174 ns) in mode func with extracted wires.
-Sign-off measures power at the typical corner only.
+Sign-off measures power at the typical corner. Runs PC3 and PC4 measured
+release 1.1's layout (W8's) at the other two with sign-off's own power and
+drop checks (signoff/tseq-eco1-power.toml, runs/power-corners.rst).
 
-===============  ==============  ===
-Corner           Workload power  Run
-===============  ==============  ===
-typ_1p20V_25C    203.7 mW        W7
-slow_1p08V_125C  not measured    \-
-fast_1p32V_m40C  not measured    \-
-===============  ==============  ===
+===============  ===========================  ========
+Corner           Workload power               Run
+===============  ===========================  ========
+typ_1p20V_25C    203.7 mW (1.0 and 1.1)       W7, W8
+slow_1p08V_125C  169.2 mW (1.1)               PC3
+fast_1p32V_m40C  255.3 mW (1.1)               PC4
+===============  ===========================  ========
 
 Of the 203.7 mW the 13 macros take 100.8 mW, the clock network 20.8 mW, the
 registers 64.1 mW and the logic 18.0 mW, and leakage is 0.02 mW (W7). The
@@ -261,8 +266,10 @@ VDD   0.96% (11.5 mV)   1.20% (14.4 mV)      2%     20.6, 1,122.5    W7
 VSS   1.05% (12.6 mV)   1.31% (15.7 mV)      2%     16.8, 672.6      W7
 ====  ================  ===================  =====  ===============  ===
 
-Both rails meet the 2%. The drop was read at the typical corner (1.20 V),
-and the scaling assumes that the extra current is spread like the measured
+Both rails meet the 2%. The drop was read at the typical corner (1.20 V).
+On release 1.1's layout it is 0.99% (VDD) and 1.07% (VSS) at the slow
+corner (PC3) and 0.99% and 1.08% at the fast one (PC4), at most 1.35% at
+1.25 times the power. The scaling assumes that the extra current is spread like the measured
 one. Both worst points are at the west edge, far from the taps. The grid of
 the chip up to the taps adds its drop to these.
 
@@ -584,7 +591,9 @@ Known limits and open items
 - W7 ran the main and density DRC rules of the kit. The extra rules are
   left out of sign-off, as at a release, and ran clean on the same layout
   with signoff/tseq-extra.toml (run X1, runs/extra-drc.rst).
-- Workload power and drop were measured at the typical corner only.
+- Sign-off measures workload power and drop at the typical corner; the
+  slow and fast figures come from runs PC1 to PC4 of sign-off's power and
+  drop checks alone (runs/power-corners.rst).
 - The Liberty model's reset arcs are optimistic (see Views); reset timing
   at the chip needs the netlist and the SPEF.
 - The Liberty model covers the functional mode only. Shift and self-test

@@ -6,9 +6,9 @@ slow corner in func (bist where it differs), hold is not judged before the
 clock tree, overflow is the global-route estimate in tracks, and area is the
 standard-cell area without the macros. Records: synthesis-size.rst,
 placement-timing.rst, first-signoff.rst, second-signoff.rst, extra-drc.rst,
-views-read.rst, clean-rebuild.rst, release.rst, eco1.rst and grade156.rst
-(the 156.25 MHz grade, whose setup is timed at 6.4 ns). From W2 on,
-overflow is that after the global route's repair, and runs/signoff.csv holds
+views-read.rst, clean-rebuild.rst, release.rst, eco1.rst, grade156.rst
+(the 156.25 MHz grade, whose setup is timed at 6.4 ns) and
+power-corners.rst. From W2 on, overflow is that after the global route's repair, and runs/signoff.csv holds
 the figures that the last whole run recorded.
 
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
@@ -55,6 +55,10 @@ V2   01efad3  grade: views read back      \-         \-        \-         \-    
 C3   6685767  grade rebuilt, final        +0.054 ns  0         +0.065 ns  14        0    917,774 um2
 X2   f95244f  extra DRC rules, grade      \-         \-        \-         \-        0    \-
 X3   125aa1e  extra DRC rules, ECO 1      \-         \-        \-         \-        0    \-
+PC1  \-       grade: power, drop, slow    \-         \-        \-         \-        \-   \-
+PC2  \-       grade: power, drop, fast    \-         \-        \-         \-        \-   \-
+PC3  \-       ECO 1: power, drop, slow    \-         \-        \-         \-        \-   \-
+PC4  \-       ECO 1: power, drop, fast    \-         \-        \-         \-        \-   \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -118,3 +122,9 @@ and its final DEF and netlist G2E's, byte for byte (slack by the routing
 stage's extraction). X2 ran the kit's extra DRC rules on the grade's layout
 with signoff/tseq-156-extra.toml, and X3 on ECO 1's layout with
 signoff/tseq-eco1-extra.toml: no marker in either (extra-drc.rst).
+
+PC1 to PC4 ran sign-off's power and drop checks alone (``--only power,ir``)
+at the slow and fast corners on the signed-off layouts of the grade and of
+release 1.1, with signoff/tseq-156-power.toml and signoff/tseq-eco1-power.toml,
+on de5da2e's working tree holding those two files (power-corners.rst):
+every rail within 1.6% (1.16% at most).
