@@ -58,8 +58,9 @@ Core clock     GDS                                  Views
 =============  ===================================  =======================
 
 ``make gds views`` builds both releases and the grade. Figures in this
-section are from run G4, the grade's sign-off on the layout of run G2E
-(runs/grade156.rst).
+section are from run G4, the grade's sign-off on the layout of run G2E;
+the release build W9 rebuilt that layout byte for byte and its sign-off and
+the release run R3 gave the same figures (runs/grade156.rst).
 
 - Outline, pins, pin order, supply taps and the TopVia1 to TopMetal2 grid
   are release 1.0's: sign-off's frozen check against release 1.0's final

@@ -55,6 +55,8 @@ V2   01efad3  grade: views read back      \-         \-        \-         \-    
 C3   6685767  grade rebuilt, final        +0.054 ns  0         +0.065 ns  14        0    917,774 um2
 X2   f95244f  extra DRC rules, grade      \-         \-        \-         \-        0    \-
 X3   125aa1e  extra DRC rules, ECO 1      \-         \-        \-         \-        0    \-
+W9   de5da2e  release build, all three    +0.090 ns  0         +0.072 ns  14        0    917,774 um2
+R3   c0e534c  release run on W9's grade   +0.090 ns  0         +0.072 ns  \-        0    917,774 um2
 PC1  \-       grade: power, drop, slow    \-         \-        \-         \-        \-   \-
 PC2  \-       grade: power, drop, fast    \-         \-        \-         \-        \-   \-
 PC3  \-       ECO 1: power, drop, slow    \-         \-        \-         \-        \-   \-
@@ -128,3 +130,12 @@ at the slow and fast corners on the signed-off layouts of the grade and of
 release 1.1, with signoff/tseq-156-power.toml and signoff/tseq-eco1-power.toml,
 on de5da2e's working tree holding those two files (power-corners.rst):
 every rail within 1.6% (1.16% at most).
+
+W9 is ``make signoff SIGNOFF_FLAGS=--record`` of commit de5da2e in a fresh
+clone with an empty build folder: release 1.0 and ECO 1 rebuilt byte for
+byte (``make layouts-unchanged``) and signed off, then the grade rebuilt
+byte for byte as G4 signed it off (``make grade-unchanged``) and signed off,
+all SIGNOFF PASS (grade156.rst; its row gives the grade's figures; 1.0's
+and the ECO's are W8's). R3 is ``signoff run signoff/tseq-156.toml
+--release`` on W9's grade in the same clone once it held c0e534c: SIGNOFF
+PASS with 31 checks passed, record 19 of 19.

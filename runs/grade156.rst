@@ -353,3 +353,91 @@ after the grade's sign-off run, and a copy with one digit changed fails it
 signoff/tseq-156.toml now takes everything but its name and its deck
 setting from signoff/tseq-156-layout.toml, which signoff/tseq-156-extra.toml
 shares to run the kit's extra DRC rules on the grade's layout.
+
+Release build of release 2.0 (runs W9 and R3)
+---------------------------------------------
+
+W9 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+de5da2e with an empty build folder (a new folder under /var/cache), at the
+pinned 8 threads and sign-off's ``-j 12``: 3 h 13 min from 07:54 to 11:07
+UTC, exit 0. In that one run:
+
+============================  ===========================================  ==============
+Step                          Result                                       Finished (UTC)
+============================  ===========================================  ==============
+release 1.0: build, own       SIGNOFF PASS tseq, 29 passed (not            08:50
+checks, sign-off              applicable: frozen, rebuilt, levels,
+                              faults, record)
+ECO 1 (release 1.1): build,   SIGNOFF PASS tseq-eco1, 30 passed (not       09:38
+own checks, sign-off          applicable: rebuilt, levels, faults,
+                              record)
+``make layouts-unchanged``    all six lines OK: synthesis netlists,        09:38
+                              final DEF and final netlists of both
+                              releases equal W8's
+the grade: build, views,      SIGNOFF PASS tseq-156, 30 passed (not        11:07
+own checks, sign-off          applicable: rebuilt, levels, faults,
+                              record)
+``make grade-unchanged``      all three lines OK: the grade's synthesis    11:07
+                              netlist, final DEF and final netlist equal
+                              those that G4 signed off
+============================  ===========================================  ==============
+
+The grade's stages printed C3's figures (-2.387 ns after the global route's
+repairs; detailed routing 1,743 s, the timing ECO 276 s), its own checks
+gave G2E's (utilization 46.3%, decap 6.31% with 4.96% in the least window,
+spares 1.23% with every cell within 142.4 um of a group, 16 chains flush,
+no unknown control output, self-test passes on all 13 macros at 6.4 ns,
+and each bad input fails), and every figure of its sign-off equals G4's:
+setup +0.090 ns func, +0.093 ns bist, +15.712 ns shift at slow; hold
++0.073 ns func and bist, +0.072 ns shift at fast; 224.9 mW and 1.13% drop;
+27 of 30 mutants, 20 of 20 control. ``--record`` left runs/signoff.csv
+unchanged, since every recorded figure came out as recorded.
+
+R3 is ``signoff run signoff/tseq-156.toml --release -j 12 --out
+build/signoff/tseq-156-release`` on W9's grade, in the same clone once it
+held c0e534c, which adds the power runs at the slow and fast corners, their
+configurations and a make target, and changes nothing that any layout is
+built from: **SIGNOFF PASS, 31 checks passed** (record 19 of 19; not
+applicable: rebuilt, levels, faults), 11:13 to 11:48 UTC. Its figures are
+G4's and W9's: setup +0.090174 ns, hold +0.072466 ns, 224.94 mW, cell area
+917,774 um2, period 6.4 ns.
+
+R3's verdict lines (build/signoff/tseq-156-release in the clone):
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  corners      15 of 15 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          33 of 33 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS tseq-156: 31 passed; not applicable: rebuilt, levels, faults
