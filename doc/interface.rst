@@ -391,3 +391,81 @@ pending: the core completes the handshake when the node lets the request
 fall.
 
 ``test_mode`` high bypasses both reset synchronizers, for scan.
+
+Derivative with a 512-group capture buffer
+------------------------------------------
+
+The derivative (configuration ``tseq-d512``) has release 1.1's ports, pins
+on its own edges, protocols, pipeline and latencies at 7.0 ns; its trigger
+output is release 1.1's two-cycle pulse. Only what this section names
+differs from the sections above.
+
+Buffer
+  The capture buffer holds 512 entries. Every stored group takes one or two
+  entries, so the buffer keeps at least the newest 256 stored groups. With
+  more than 512 entries written, the oldest are overwritten. After a stop the
+  buffer drains oldest first: the number of entries is ``min(written, 512)``,
+  and entry k of the drain is at buffer index ``(next - count + k) mod 512``,
+  where next is the index that the next write would have taken. Entries,
+  markers and the link are as in Capture entries.
+
+Registers
+  =====  ============  ====  ==================================================
+  Index  Name          Kind  Fields that differ
+  =====  ============  ====  ==================================================
+  0x00   ID            RO    31:0 0x54534551, 39:32 ``N_STATES``,
+                             49:40 buffer depth in entries, 512
+  0x02   STATUS        RO    2:0 state, 3 triggered, 4 trigger entry lost,
+                             8 self-test done, 9 self-test aborted,
+                             28:16 self-test fail per macro, 41:32 entry
+                             count (0 to 512), 56:48 trigger entry (0 to 511)
+  =====  ============  ====  ==================================================
+
+  Releases 1.0, 1.1 and 2.0 read 0 in ID bits 49:40 (their buffer holds 256
+  entries), so software tells the derivative apart by that field. STATUS
+  bit 41 and bit 56 are 0 in the releases, whose fields end at 40 and 55.
+  The other bits of both registers read 0. The entry count saturates at 512;
+  the trigger entry is the buffer index of the trigger group's entry, 0 to
+  511, with the rules of Registers for trigger entry lost.
+
+Memory self-test
+  The self-test runs March C- on all 13 macros in step on one address
+  counter of 9 bits, first on a solid and then on a checkerboard background,
+  one operation per cycle, as in Memory self-test. Each element runs over
+  addresses 0 to 511 (up) or 511 to 0 (down). The capture words and the
+  entry word (512 words each) take an operation at every address; the map
+  lanes (256 words) take one only at addresses 0 to 255, with their enables
+  low at addresses 256 to 511, and the compare of a lane's read data is
+  masked there, since the lane's output still holds its last read. The fail
+  bits of the capture macros can thus be set at any address, those of the
+  lanes only by a read at an address below 256. The checkerboard's parity is
+  that of address bit 0, as before.
+
+  A background takes 512 + 4 x 1,024 + 512 = 5,120 operations, and the two
+  backgrounds 10,240. The cycle in which the start command is executed is
+  cycle 0.
+
+  ================  ==============================================
+  Cycles            Self-test of the derivative
+  ================  ==============================================
+  1 and 2           guard, no operation
+  3 to 10,242       operation k (0 to 10,239) in cycle 3 + k
+  10,243 to 10,246  guard, no operation
+  10,247            done is set
+  10,248            the state reads idle
+  ================  ==============================================
+
+  A whole run thus takes 10,247 cycles, 71.7 us at 7.0 ns. An abort executed
+  in cycle n stops the test when n is at most 10,242, the cycle of the last
+  operation; from cycle 10,243 on it no longer stops anything, and the test
+  ends with done in cycle 10,247. The first STATUS read to show done is one
+  executed in cycle 10,246. Operation k of a background's element follows
+  March C-: element 0 writes addresses 0 to 511 (operations 0 to 511),
+  elements 1 and 2 read and then write each address upwards (512 to 1,535 and
+  1,536 to 2,559), elements 3 and 4 downwards from 511 (2,560 to 3,583 and
+  3,584 to 4,607), and element 5 reads addresses 0 to 511 (4,608 to 5,119);
+  the checkerboard background's operations are numbered 5,120 on.
+
+Resets
+  As in Resets. The contents of all 13 macros are undefined after a core
+  reset.

@@ -319,7 +319,7 @@ if {$entry_macro ne "" && [llength $column_box]} {
   set entry_ok [expr {[dict get $macros $entry_macro orient] eq "FS" && [lindex $box 0] >= [lindex $column_box 2] \
     && [lindex $box 1] < [lindex $column_box 1] + 0.5 * ([lindex $column_box 3] - [lindex $column_box 1]) / 6}]
 }
-item entry $entry_ok "256x32 macro at the south end of the east spine with its pins facing north"
+item entry $entry_ok "$entry_master at the south end of the east spine with its pins facing north"
 
 # Keep-outs: halos on every macro, no rows and no cells in them, blockages
 # over the column's ends and the gaps between pairs

@@ -86,6 +86,11 @@ foreach cell $delay_cells {
 puts [format "cts: ring_clk mean latency %.3f ns against %.3f ns of clk" \
   [mean_latency ring_clk func_slow] $core_latency]
 
+# A planned early branch for some SRAM clocks, where a build names one
+if {[info exists early_clock_script]} {
+  source $early_clock_script
+}
+
 # SRAM clocks, shifted by the slack on both sides of each SRAM
 balance_sram_clocks func_slow cts $sram_balance_below_cts
 detailed_placement

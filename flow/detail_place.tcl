@@ -13,6 +13,9 @@ read_db $build_dir/scan_stitch/$design.odb
 # Shift mode too, since the scan outputs' gates are constant in the
 # functional mode and their nets would go unrepaired
 read_sdc -mode func $sdc_func
+if {$place_clock_sdc ne ""} {
+  read_sdc -mode func $place_clock_sdc
+}
 read_sdc -mode shift $sdc_shift
 define_scene func_slow -mode func -liberty $slow_libs
 define_scene shift_slow -mode shift -liberty $slow_libs

@@ -72,10 +72,22 @@ puts [format "floorplan: free core %.0f um2, utilization %.1f%% at the expected 
   [expr {100.0 * $placed_area / ($core_width * $core_height - $macro_area)}]]
 
 # The column of twelve macros must fit with channels of at least 60 um
-set macro_height [expr {double([[$db findMaster $column_master] getHeight]) / $dbu}]
-set channel [column_channel $core_height $macro_height]
-puts [format "floorplan: macro column %.2f um with channels of %.0f um in a core of %.2f um" \
-  [expr {12 * $macro_height + 5 * $pair_gap + 6 * $channel}] $channel $core_height]
+if {[info exists column_script]} {
+  set column_macros 0.0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $column_masters [[$inst getMaster] getName]] >= 0} {
+      set column_macros [expr {$column_macros + double([[$inst getMaster] getHeight]) / $dbu}]
+    }
+  }
+  set channel [expr {floor(($core_height - $column_end_min - $column_macros - 5 * $pair_gap) / 6.0)}]
+  puts [format "floorplan: %.2f um of column macros, channels of %.0f um on average in a core of %.2f um" \
+    $column_macros $channel $core_height]
+} else {
+  set macro_height [expr {double([[$db findMaster $column_master] getHeight]) / $dbu}]
+  set channel [column_channel $core_height $macro_height]
+  puts [format "floorplan: macro column %.2f um with channels of %.0f um in a core of %.2f um" \
+    [expr {12 * $macro_height + 5 * $pair_gap + 6 * $channel}] $channel $core_height]
+}
 if {$channel < $channel_min} {
   error "floorplan: channels of $channel um are under $channel_min um; the core is too short for the macro column"
 }

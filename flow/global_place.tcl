@@ -11,6 +11,9 @@ foreach lib $slow_libs {
 }
 read_db $build_dir/pdn/$design.odb
 read_sdc $sdc_func
+if {$place_clock_sdc ne ""} {
+  read_sdc $place_clock_sdc
+}
 source $rc_script
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
@@ -27,7 +30,16 @@ set halo [expr {round($macro_halo * $dbu)}]
 set flops [dict values $scan_twins]
 set pinned 0
 foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getName] ne $column_master || ![string match *$lane_pattern* [$macro getName]]} {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set pinned_macro 0
+  foreach pattern $pinned_read_patterns {
+    if {[string match *$pattern* [$macro getName]]} {
+      set pinned_macro 1
+    }
+  }
+  if {!$pinned_macro} {
     continue
   }
   set box [$macro getBBox]

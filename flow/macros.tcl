@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     set entry $name
     continue
   }
-  if {$master ne $column_master} {
+  if {[lsearch -exact $column_masters $master] < 0} {
     continue
   }
   if {![regexp {(\d+)} $name -> index]} {
@@ -50,44 +50,49 @@ if {[dict size $slots] != [llength $column_order] || $entry eq ""} {
   error "macros: expected [llength $column_order] column macros and one entry macro"
 }
 
-# Column geometry
-set column [$db findMaster $column_master]
-set macro_width [expr {double([$column getWidth]) / $dbu}]
-set macro_height [expr {double([$column getHeight]) / $dbu}]
-set channel [column_channel [expr {$core_uy - $core_ly}] $macro_height]
-if {$channel < $channel_min} {
-  error "macros: channels of $channel um are under $channel_min um"
-}
-set column_height [expr {12 * $macro_height + 6 * $channel + 5 * $pair_gap}]
-set entry_width [expr {double([[$db findMaster $entry_master] getWidth]) / $dbu}]
-set entry_x [expr {floor(($core_ux - $entry_width) / $site_width) * $site_width}]
+# A column of macros of two heights has its own placement script
+if {[info exists column_script]} {
+  source $column_script
+} else {
+  # Column geometry
+  set column [$db findMaster $column_master]
+  set macro_width [expr {double([$column getWidth]) / $dbu}]
+  set macro_height [expr {double([$column getHeight]) / $dbu}]
+  set channel [column_channel [expr {$core_uy - $core_ly}] $macro_height]
+  if {$channel < $channel_min} {
+    error "macros: channels of $channel um are under $channel_min um"
+  }
+  set column_height [expr {12 * $macro_height + 6 * $channel + 5 * $pair_gap}]
+  set entry_width [expr {double([[$db findMaster $entry_master] getWidth]) / $dbu}]
+  set entry_x [expr {floor(($core_ux - $entry_width) / $site_width) * $site_width}]
 
-# The west strip gives way where the spine is too narrow for the entry
-# macro beside the column, with two halos between them
-set strip [expr {min($west_strip, $entry_x - 2 * $macro_halo - $macro_width - $core_lx)}]
-if {$strip < $west_strip_min} {
-  error "macros: a west strip of [format %.1f $strip] um is under $west_strip_min um; the core is too narrow"
-}
-if {$strip < $west_strip} {
-  puts [format "macros: west strip narrowed to %.1f um to fit the entry macro in the spine" $strip]
-}
-set column_x [expr {floor(($core_lx + $strip) / $site_width) * $site_width}]
-set column_y [expr {$core_ly + ($core_uy - $core_ly - $column_height) / 2.0}]
-puts [format "macros: column at x %.2f, y %.2f to %.2f, channels %.0f um, gaps %.0f um" \
-  $column_x $column_y [expr {$column_y + $column_height}] $channel $pair_gap]
+  # The west strip gives way where the spine is too narrow for the entry
+  # macro beside the column, with two halos between them
+  set strip [expr {min($west_strip, $entry_x - 2 * $macro_halo - $macro_width - $core_lx)}]
+  if {$strip < $west_strip_min} {
+    error "macros: a west strip of [format %.1f $strip] um is under $west_strip_min um; the core is too narrow"
+  }
+  if {$strip < $west_strip} {
+    puts [format "macros: west strip narrowed to %.1f um to fit the entry macro in the spine" $strip]
+  }
+  set column_x [expr {floor(($core_lx + $strip) / $site_width) * $site_width}]
+  set column_y [expr {$core_ly + ($core_uy - $core_ly - $column_height) / 2.0}]
+  puts [format "macros: column at x %.2f, y %.2f to %.2f, channels %.0f um, gaps %.0f um" \
+    $column_x $column_y [expr {$column_y + $column_height}] $channel $pair_gap]
 
-# Pairs: the lower macro mirrored so that its pins face up into the channel
-set y $column_y
-foreach {lower upper} $column_order {
-  set y_lower [expr {round($y * 100) / 100.0}]
-  set y_upper [expr {round(($y + $macro_height + $channel) * 100) / 100.0}]
-  place_macro -macro_name [dict get $slots $lower] -location [list $column_x $y_lower] -orientation MX -exact
-  place_macro -macro_name [dict get $slots $upper] -location [list $column_x $y_upper] -orientation R0 -exact
-  set y [expr {$y + 2 * $macro_height + $channel + $pair_gap}]
-}
+  # Pairs: the lower macro mirrored so that its pins face up into the channel
+  set y $column_y
+  foreach {lower upper} $column_order {
+    set y_lower [expr {round($y * 100) / 100.0}]
+    set y_upper [expr {round(($y + $macro_height + $channel) * 100) / 100.0}]
+    place_macro -macro_name [dict get $slots $lower] -location [list $column_x $y_lower] -orientation MX -exact
+    place_macro -macro_name [dict get $slots $upper] -location [list $column_x $y_upper] -orientation R0 -exact
+    set y [expr {$y + 2 * $macro_height + $channel + $pair_gap}]
+  }
 
-# Entry macro in the south-east corner, pins facing north
-place_macro -macro_name $entry -location [list $entry_x $core_ly] -orientation MX -exact
+  # Entry macro in the south-east corner, pins facing north
+  place_macro -macro_name $entry -location [list $entry_x $core_ly] -orientation MX -exact
+}
 
 # Halos, written to the DEF, and rows cut around them
 set halo [expr {round($macro_halo * $dbu)}]

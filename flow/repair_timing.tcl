@@ -11,6 +11,9 @@ foreach lib $slow_libs {
 }
 read_db $build_dir/detail_place/$design.odb
 read_sdc $sdc_func
+if {$place_clock_sdc ne ""} {
+  read_sdc $place_clock_sdc
+}
 source $rc_script
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use

@@ -13,6 +13,10 @@ set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "pla
 read_db $build_dir/$stage/$design.odb
 read_sdc -mode func $sdc_func
 read_sdc -mode bist $sdc_bist
+if {$place_clock_sdc ne ""} {
+  read_sdc -mode func $place_clock_sdc
+  read_sdc -mode bist $place_clock_sdc
+}
 define_scene func_slow -mode func -liberty $slow_libs
 define_scene bist_slow -mode bist -liberty $slow_libs
 source $rc_script
@@ -33,7 +37,7 @@ set column_ly 1e9
 set column_uy 0
 set column_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq $column_master} {
+  if {[lsearch -exact $column_masters [[$inst getMaster] getName]] >= 0} {
     set box [$inst getBBox]
     set column_lx [expr {min($column_lx, [$box xMin])}]
     set column_ux [expr {max($column_ux, [$box xMax])}]
@@ -74,7 +78,7 @@ proc place_of {pin} {
   }
   if {[lsearch -exact $::macro_masters $master] >= 0} {
     regexp {(\d+)} [$inst getName] -> index
-    set region [expr {[string match *$::lane_pattern* [$inst getName]] ? "lane$index SRAM" : ($master eq $::column_master ? "word$index SRAM" : "entry SRAM")}]
+    set region [expr {[string match *$::lane_pattern* [$inst getName]] ? "lane$index SRAM" : ([string match *$::word_pattern* [$inst getName]] && $master ne $::entry_master ? "word$index SRAM" : "entry SRAM")}]
   } elseif {$x < $::column_lx} {
     set region west
   } elseif {$x > $::column_ux} {

@@ -11,6 +11,9 @@ foreach lib $slow_libs {
 }
 read_db $build_dir/global_place/$design.odb
 read_sdc $sdc_func
+if {$place_clock_sdc ne ""} {
+  read_sdc $place_clock_sdc
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -73,7 +76,7 @@ set column_lx 1e9
 set column_ux -1e9
 set column {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $column_master} {
+  if {[lsearch -exact $column_masters [[$inst getMaster] getName]] >= 0} {
     set box [$inst getBBox]
     set column_lx [expr {min($column_lx, double([$box xMin]) / $dbu)}]
     set column_ux [expr {max($column_ux, double([$box xMax]) / $dbu)}]

@@ -66,7 +66,10 @@ set column_order {word0 word1 word2 word3 lane0 lane1 lane2 lane3 lane4 lane5 la
 set lane_pattern {u_lane}
 set word_pattern {u_capture}
 set column_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set column_masters [list $column_master]
 set entry_master RM_IHPSG13_1P_256x32_c2_bm_bist
+# A column of macros of more than one height is placed by a script of its
+# own (column_script), which the derivative names
 
 # Pins
 set pin_layer_ns Metal2
@@ -133,6 +136,12 @@ set repair_slew_margin 20
 # rules give, so load limits keep a margin beyond that
 set repair_cap_margin 20
 set tie_separation 0.5
+# Registers that load an SRAM's A_DOUT directly are placed beside its pins
+# for the macros whose names match these
+set pinned_read_patterns [list $lane_pattern]
+# Constraints that model planned SRAM clock offsets until the clock tree
+# gives them, read after the mode's own before the tree; none in the release
+set place_clock_sdc {}
 
 # Setup repair on the placement: no margin beyond the repair's own, and no
 # buffering for length alone (a speed grade sets these)

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Self-test bench inputs: the netlist, the bench and any model copies
-# Usage: prepare.sh NETLIST OUTDIR [MODEL...]
+# Usage: prepare.sh NETLIST OUTDIR [MODEL...]; MBIST_BENCH names another bench
 set -euo pipefail
 
 netlist=$1
@@ -16,4 +16,7 @@ for model in "${@:3}"; do
   [ -f "$model" ] || { echo "mbist: missing $model"; exit 1; }
   echo "$(cd "$(dirname "$model")" && pwd)/$(basename "$model")" >> "$out/sources.f"
 done
-printf '%s\n' "$netlist" "$here/tseq_mbist_tb.sv" >> "$out/sources.f"
+bench=${MBIST_BENCH:-$here/tseq_mbist_tb.sv}
+[ -f "$bench" ] || { echo "mbist: missing $bench"; exit 1; }
+bench=$(cd "$(dirname "$bench")" && pwd)/$(basename "$bench")
+printf '%s\n' "$netlist" "$bench" >> "$out/sources.f"

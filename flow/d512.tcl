@@ -1,0 +1,81 @@
+# Settings of the 512-group capture derivative, read after the release's by
+# its build alone (GRADE_SETTINGS). Releases 1.0, 1.1 and 2.0 never read
+# this file. runs/d512.rst records the runs named here.
+
+# Macros
+# The capture words and the entry word are 512-word macros; the lanes keep
+# theirs. The column holds lanes and words, told apart by hierarchy name.
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set macro_lefs {}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set column_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set column_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set entry_master RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Outline
+# Until the derivative's RTL freeze, the outline is planned for 915,000 um2
+# of cells: release 1.1's 910,631 um2 on its final layout and the capture's
+# backlog register, which no longer shares the read register.
+set frozen_cell_area [expr {[info exists ::env(FP_CELL_AREA)] ? $::env(FP_CELL_AREA) : 915000}]
+
+# Column with pairs of two heights, channels sized from their cells. A
+# channel's cells fill a third of it, since the pins of two macros route
+# through it as well.
+set column_script flow/d512_column.tcl
+set channel_fill 0.35
+set channel_cone_depth 2
+
+# The die is 60 um wider than release 1.0's. The width goes to the west
+# strip, not the spine: with the release's 210 um strip, placement trial
+# DP1 read 8,771 tracks of vertical overflow in the strip against 957 in a
+# 514 um spine. At 295 um (trial DP5) the strip keeps 2,006 and the spine,
+# 429 um wide, still holds the entry macro with its halos.
+set west_strip 295.0
+
+# Placement
+# The capture read registers are bare flops on A_DOUT, placed beside the
+# pins as the lanes' MAPQ is
+set pinned_read_patterns [list $lane_pattern $word_pattern]
+set place_clock_sdc constraints/tseq_d512_place.sdc
+
+# The settings below start from the 156.25 MHz grade's (flow/grade156.tcl,
+# run G2), since the taller column moves the lanes 105 to 189 um north of
+# the slices that drive their addresses.
+
+# Setup repair on the placement aims 1.2 ns past zero: the map address
+# paths lose about 0.9 ns from the placement's estimate to the extracted
+# layout, and the aim lets repair size their gates while cells can still
+# move (grade trials GP1 to GP9).
+set place_repair_args {-setup_margin 1.2}
+
+# After the tree, repair aims at 0.6 ns, the part of that loss still to come
+# from routing and extraction
+set cts_setup_margin 0.6
+
+# SRAM clocks (design review S1): no SRAM clock comes later than the tree
+# gives it, and a clock moves earlier only where a side keeps under 0.3 ns
+# at the tree and both sides together keep both margins. The capture
+# macros' planned early branch comes first (flow/d512_clocks.tcl).
+set sram_clock_late_max 0.0
+set sram_balance_below_cts 0.30
+set sram_move_needs_sum 1
+set early_clock_script flow/d512_clocks.tcl
+set capture_clock_early 1.0
+# A buffer beside the pins and its wire from the chosen net
+set early_buffer_allowance 0.25
+
+# On the global routes, repair aims at 0.6 ns: extraction read release
+# 1.0's routed layout 0.52 ns slower than the global routes' estimate
+set route_setup_margin 0.60
+
+# On the extracted wires, repair goes on until the setup margin is reached
+set eco_setup_goal 0.05
+set eco_rounds 4
+
+# The last misses are mended by a timing ECO on the routed database
+set final_from eco_timing
+set eco_timing_margin 0.05
