@@ -16,9 +16,10 @@ SIM_PERIOD_NS ?= 7.0
 SIM_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+# The macros of the netlist (the derivative names its own)
+SIM_SRAM_MASTERS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SIM_SRAMS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-             $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-             $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+             $(SIM_SRAM_MASTERS:%=$(SIM_KIT)/sg13g2_sram/verilog/%.v)
 
 # Four states from X with zero-delay cells. The kit's files are libraries,
 # so that the bench is the only top.
@@ -48,8 +49,11 @@ sim-xcheck:
 	tests/xcheck/prepare.sh $(SIM_NETLIST) $(SIM_DIR)/xcheck
 	$(call sim_run,$(SIM_DIR)/xcheck,XCHECK PASS)
 
+# The self-test bench of the netlist (the derivative names its own)
+MBIST_BENCH ?= tests/mbist/tseq_mbist_tb.sv
+
 sim-mbist:
-	tests/mbist/prepare.sh $(SIM_NETLIST) $(SIM_DIR)/mbist $(SIM_MODELS)
+	MBIST_BENCH=$(MBIST_BENCH) tests/mbist/prepare.sh $(SIM_NETLIST) $(SIM_DIR)/mbist $(SIM_MODELS)
 	$(call sim_run,$(SIM_DIR)/mbist,MBIST PASS)
 
 # Each bad input is an edit of the netlist, named sim_CHECK_*.sed, with the

@@ -8,9 +8,10 @@ DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 RTL_FILES ?= $(DESIGN_RTL)
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The SRAM masters of the design (the derivative names its own)
+SRAM_MASTERS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+	$(SRAM_MASTERS:%=$(KIT_REF)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
 
 .PHONY: synth eq synth-parameters
 
@@ -23,7 +24,7 @@ $(SYNTH_DIR)/parameters: synth-parameters
 
 $(SYNTH_DIR)/tseq.v: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES) $(SYNTH_DIR)/parameters
 	rm -rf $(SYNTH_DIR)/stages $@
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(N_STATES) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) \
+	SYNTH_MACROS="$(SRAM_MASTERS)" $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(N_STATES) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/report.txt

@@ -18,3 +18,4 @@ include tools/views.mk
 include tools/paths.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/d512.mk
