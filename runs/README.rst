@@ -7,8 +7,9 @@ clock tree, overflow is the global-route estimate in tracks, and area is the
 standard-cell area without the macros. Records: synthesis-size.rst,
 placement-timing.rst, first-signoff.rst, second-signoff.rst, extra-drc.rst,
 views-read.rst, clean-rebuild.rst, release.rst, eco1.rst, grade156.rst
-(the 156.25 MHz grade, whose setup is timed at 6.4 ns) and
-power-corners.rst. From W2 on, overflow is that after the global route's repair, and runs/signoff.csv holds
+(the 156.25 MHz grade, whose setup is timed at 6.4 ns),
+power-corners.rst and bench-edges.rst. From W2 on, overflow is that after
+the global route's repair, and runs/signoff.csv holds
 the figures that the last whole run recorded.
 
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
@@ -61,6 +62,8 @@ PC1  \-       grade: power, drop, slow    \-         \-        \-         \-    
 PC2  \-       grade: power, drop, fast    \-         \-        \-         \-        \-   \-
 PC3  \-       ECO 1: power, drop, slow    \-         \-        \-         \-        \-   \-
 PC4  \-       ECO 1: power, drop, fast    \-         \-        \-         \-        \-   \-
+M3   13f3c88  grade: bench, old run list  \-         \-        \-         \-        \-   \-
+M4   13f3c88  bench, mutants, all three   \-         \-        \-         \-        \-   \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -139,3 +142,9 @@ all SIGNOFF PASS (grade156.rst; its row gives the grade's figures; 1.0's
 and the ECO's are W8's). R3 is ``signoff run signoff/tseq-156.toml
 --release`` on W9's grade in the same clone once it held c0e534c: SIGNOFF
 PASS with 31 checks passed, record 19 of 19.
+
+M3 and M4 ran ``signoff run --only lock,design,bench,coverage,mutants`` on
+13f3c88's working tree (bench-edges.rst). M3 is the grade with its run list
+back to the release's, before the bench's directed edge case: mutants 1
+and 23 survive (25 of 30). M4 is the three releases with that case: 27 of
+30 and 20 of 20 control mutants in each, 12 of 12 bench runs.

@@ -1811,6 +1811,124 @@ module tseq_tb;
           end
         check_after_drain();
       end
+
+      test_edge_terms();
+    endtask
+
+    // Every MATCH_E register must take its own writes and no other. Each round
+    // writes all eight and reads them back. The first two rounds then write
+    // every care word with the complement of the edge word, and the second
+    // inverts every edge bit. The last three split the matchers by one bit of
+    // their number, so that a write taken by another matcher's decode shows in
+    // every channel.
+    task check_edge_decode();
+      bit [31:0] base;
+
+      base = 32'hA5C3_693C;
+      for (int round = 0; round < 5; round++) begin
+        bit [31:0] edges [8];
+
+        for (int m = 0; m < 8; m++) begin
+          edges[m] = (round == 1) ? ~base : base;
+          if (round >= 2 && m[round - 2])
+            edges[m] = ~edges[m];
+          post(1, reg_address(REG_MATCH + 2 * m + 1), {32'h0, edges[m]}, 2);
+        end
+        if (round < 2)
+          for (int m = 0; m < 8; m++)
+            post(1, reg_address(REG_MATCH + 2 * m), {base, ~edges[m]}, 4);
+        for (int m = 0; m < 8; m++)
+          post(0, reg_address(REG_MATCH + 2 * m + 1), '0, 4);
+        settle();
+      end
+    endtask
+
+    // A sample at the level after one that differs from it in every channel
+    // but c tests the edge term of channel c at its position. Each half starts
+    // with a whole change at each of its four positions; the lone sample
+    // between the halves moves the tests from odd to even positions.
+    function int push_edge_samples(bit [31:0] level, bit edges_on);
+      bit [31:0] samples [$];
+      int        stored;
+
+      stored = 0;
+      for (int half = 0; half < 2; half++) begin
+        if (half == 1)
+          samples.push_back(~level);
+        for (int k = 0; k < 4; k++) begin
+          samples.push_back(~level);
+          samples.push_back(level);
+          stored++;
+        end
+        for (int k = 0; k < 128; k++) begin
+          samples.push_back(~level ^ (32'h1 << ((k / 4 + 8 * k) % 32)));
+          samples.push_back(level);
+          if (!edges_on)
+            stored++;
+        end
+      end
+      while (samples.size() % 8 != 0)
+        samples.push_back(~level);
+
+      for (int g = 0; g < samples.size() / 8; g++) begin
+        bit [255:0] data;
+        for (int i = 0; i < 8; i++)
+          data[32*i +: 32] = samples[8*g + i];
+        push_group(data);
+      end
+      return stored;
+    endfunction
+
+    // Edge term of every matcher, channel and sample position, and the edge
+    // write decode. All eight matchers watch every channel at one level, so a
+    // sample gives code 00 or FF. A fault in one matcher flips one bit of the
+    // code, and the maps store such a code the other way.
+    task test_edge_terms();
+      bit [31:0] level;
+
+      check_edge_decode();
+
+      for (int lane = 0; lane < 8; lane++) begin
+        write_map(lane, 8'h00, map_to(0));
+        write_map(lane, 8'hFF, map_to(1));
+        for (int m = 0; m < 8; m++) begin
+          write_map(lane, 8'h01 << m, map_to(1));
+          write_map(lane, ~(8'h01 << m), map_to(0));
+        end
+      end
+      write_state(0, 0, 0, 0, 0, 0);
+      write_state(1, 0, 0, 1, 0, 0);
+      write_start(0);
+      settle();
+
+      // Edges on at both levels, then off
+      level = 32'h3C96_5AE1;
+      for (int pass = 0; pass < 3; pass++) begin
+        bit edges_on;
+        int expected;
+        int stored;
+
+        edges_on = pass < 2;
+        if (pass == 1)
+          level = ~level;
+        for (int m = 0; m < 8; m++)
+          write_matcher(m, '1, level, edges_on ? '1 : '0);
+        settle();
+        ready_percent = 100;
+        arm();
+        expected = push_edge_samples(level, edges_on);
+        quiet();
+        send_command(CMD_STOP, DONE);
+        wait_drain();
+        check_after_drain();
+
+        stored = 0;
+        foreach (drained[k])
+          stored += $countones(drained[k][287:280]);
+        if (stored != expected)
+          fail($sformatf("edges %0s at level %h: %0d samples stored, expected %0d",
+                         edges_on ? "on" : "off", level, stored, expected));
+      end
     endtask
 
     // Core reset from now; the core keeps nothing but maps
@@ -2415,6 +2533,7 @@ module tseq_tb;
         "ring_reset": test_ring_reset();
         "selftest":   test_self_test();
         "matchers":   test_matchers();
+        "edges":      test_edge_terms();
         "random":     test_random();
         "gap":        test_gap();
         "abort_drain":   test_abort_drain();
