@@ -9,16 +9,20 @@ export BUILD N_STATES
 
 include tools/tools.mk
 
-.PHONY: test function function-eco1 marker timestamp eq-place early layout-checks sim-placed
+.PHONY: test $(TEST_PARTS) eq-place early sim-placed
 
 # What CI runs. The bench groups of both releases (bench, coverage and
-# mutants for 1.0, the bench for the ECO) and the 156.25 MHz grade's bench
-# at 6.4 ns (tools/grade.mk), the marker unit bench and the
-# timestamp carries need only the sources; the layout checks need the flow
-# through placement, its equivalence with the RTL, the early constraint
-# check, the floorplan check and the netlist simulations, each with its bad
-# cases.
-test: function function-eco1 function-156 marker timestamp layout-checks
+# mutants for 1.0, the bench for the ECO), the 156.25 MHz grade's bench
+# at 6.4 ns (tools/grade.mk) and the 512-group derivative's bench
+# (tools/d512.mk), the marker unit bench and the timestamp carries need
+# only the sources; the layout checks need the flow through placement, its
+# equivalence with the RTL, the early constraint check, the floorplan check
+# and the netlist simulations, each with its bad cases, for release 1.0 and
+# for the derivative. Three of them run side by side.
+TEST_PARTS := function function-eco1 function-156 function-d512 marker timestamp layout-checks d512-checks
+
+test:
+	$(MAKE) -j 3 $(TEST_PARTS)
 
 function:
 	signoff run signoff/tseq.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
@@ -56,15 +60,17 @@ early: $(BUILD)/place/tseq.def
 # Every stage from the netlist to the filled GDS, the hand-off views, the
 # project's own checks of the final layout and netlist, then the sign-off
 # run: first of release 1.0, then of the ECO made on its layout, then of the
-# 156.25 MHz grade (tools/grade.mk). The own checks go first, since a
-# failing sign-off stops make. Releases 1.0 and 1.1 must come out as signed
-# off, byte for byte, before the grade is built, and the grade as run G4
-# signed it off.
+# 156.25 MHz grade (tools/grade.mk), then of the 512-group derivative
+# (tools/d512.mk), whose layout builds while the grade is signed off. The
+# own checks go first, since a failing sign-off stops make. Releases 1.0 and
+# 1.1 must come out as signed off, byte for byte, before the grade is built,
+# and the grade as run G4 signed it off.
 signoff: signoff-release
 	$(MAKE) signoff-eco1
 	$(MAKE) layouts-unchanged
-	$(MAKE) signoff-156
+	$(MAKE) -j 2 signoff-156 d512-layout
 	$(MAKE) grade-unchanged
+	$(MAKE) signoff-d512
 
 # The synthesis netlists, final DEF and final netlists of releases 1.0 and
 # 1.1 against those of run W8 (runs/layouts.md5)

@@ -198,3 +198,68 @@ faults. Runs are those of runs/grade156.rst.
        own tree came out 0.45 ns later than G2's.
      - sign-off's clocks check of the grade (run G2E);
        doc/integration.rst, 156.25 MHz grade
+   * - S5
+     - At 6.4 ns two bench runs no longer caught mutants 1 and 23 (slice
+       2's edge term and an edge-write decode); the runs that caught them
+       instead had seeds chosen after the two survived.
+     - minor
+     - A directed case at the end of the matchers run exercises every
+       slice's edge term at every channel and sample position and every
+       MATCH_E decode, with nothing drawn at random, and the grade runs the
+       release's run list again.
+     - runs M3 (without the case: 25 of 30) and M4 (with it: 27 of 30 and
+       20 of 20 control in releases 1.0, 1.1 and 2.0; runs/bench-edges.rst)
+
+Review of the 512-group capture derivative
+------------------------------------------
+
+A review of the derivative's reads, floorplan, self-test, power and register
+fields against the macros' Liberty and LEF, given the requirements, the plan
+with its derivative section and the earlier findings, found three faults.
+Runs are those of runs/d512.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At slow the 512x64 takes 6.48 ns to ``A_DOUT`` at the budget's slew
+       and load, 1.27 ns more than the 256x64. From a balanced clock the
+       capture read misses by 0.6 to 0.8 ns once the scan flop's setup,
+       its wire and the skew are counted, and the self-test's compares
+       read the same pins.
+     - serious
+     - The read and compare register is a bare flop on ``A_DOUT`` behind
+       its own clock gate, with the backlog in a register of its own; the
+       five capture clocks are planned 1.0 ns early, modelled as a latency
+       at placement and taken from an earlier net of their branch after
+       the tree (flow/d512_clocks.tcl), and the read registers' clock gate
+       takes a delay cell for any shortfall; each SRAM's read and input
+       slack and clock arrival are reported after the tree.
+     - DT1 (flow/sram_clocks.tcl after the tree); DW1 (sign-off's timing
+       of the routed layout)
+   * - D2
+     - The taller column moves the lanes 105 to 189 um north of the
+       slices, which would cost release 1.0's worst path about 0.3 ns.
+     - serious
+     - The derivative's flow starts from the grade's settings (placement
+       repair aiming 1.2 ns past zero, 0.6 ns at the tree and on the
+       global routes, 0.05 ns on the extracted wires, a timing ECO), and
+       the event-code paths are judged at placement.
+     - placement trials DP1 to DP5 (every lane's address +1.25 ns or more
+       at placement in DP5, against +0.93 ns in release 1.0's placement)
+   * - D3
+     - At addresses 256 to 511 the lanes take no self-test operation and
+       hold their last read, so one shared compare flags a good chip.
+     - minor
+     - The lanes have enables of their own, low at addresses 256 to 511,
+       and their compares are masked there by a tag carried down the
+       compare pipeline; the interface's cycle table shows it.
+     - the derivative's bench (``selftest`` run: a good chip passes, a
+       stuck bit above address 255 is caught); the self-test bench of its
+       placed and final netlists (``make d512-checks``, own checks of DW1)

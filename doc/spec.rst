@@ -409,6 +409,143 @@ with the clock, about 203.7 x 7.0 / 6.4 = 223 mW plus the repair cells, and
 the drop should stay near 1.15%, under the 1.6% limit. runs/grade156.rst
 records the grade's runs.
 
+Derivative: 512-group capture buffer
+------------------------------------
+
+A derivative serves a chip that keeps 512 groups (4,096 samples, 3.6 us at
+1.14 GS/s) around the trigger before the serializers drain them, against
+256. It has release 1.1's function and pipeline at 7.0 ns, with the capture
+buffer on 512-word macros, and it is a new layout with its own outline:
+pins keep their sides, order and rules, and the supply taps their count and
+spacing rule, on its own edges. Its sources are release 1.1's with a third
+change applied to a copy after ECO 1's (``d512/tseq-d512-rtl.patch`` and
+``d512/tseq-d512-bench.patch``, applied by ``make d512-source``), so that
+rtl/, ECO 1's patch and the releases' builds stay as they are. Its settings
+(flow/d512.tcl, with flow/d512_column.tcl and flow/d512_clocks.tcl), its
+placement-only clock constraints (constraints/tseq_d512_place.sdc), build
+folder (build/d512) and sign-off configuration (signoff/tseq-d512.toml) are
+read by its build alone. The functional, shift and self-test constraints
+are release 1.0's.
+
+=============================  =================================  ===============  ============================
+Memory                         Macro                              Size (um)        Clock to ``A_DOUT``, slow
+=============================  =================================  ===============  ============================
+map lanes 0 to 7 (unchanged)   RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  5.22 ns
+capture words 0 to 3           RM_IHPSG13_1P_512x64_c2_bm_bist    784.48 x 191.34  6.48 ns
+entry word                     RM_IHPSG13_1P_512x32_c2_bm_bist    416.64 x 191.34  6.45 ns
+=============================  =================================  ===============  ============================
+
+The read times are at 0.107 ns of clock slew and 10 fF, the budget point
+of release 1.0. What changes at the ports and registers (a buffer of 512
+entries, STATUS 41:32 and 56:48, the ID's depth field, a self-test of
+10,247 cycles with the lanes' compares masked at addresses 256 to 511) is
+in interface.rst, section "Derivative with a 512-group capture buffer".
+
+Capture read and clock plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512-word macros read 1.27 ns slower than the lanes, and at 7.0 ns a
+read from a balanced clock leaves nothing for the register. The capture
+read register is therefore a bare flop on ``A_DOUT`` (its D pin takes the
+macro output with no gate in front), clocked through its own clock gate,
+and the same register is the self-test's compare register. The acquisition
+backlog, which release 1.1 kept in that register, has one of its own. The
+five capture macros' clocks are planned 1.0 ns early:
+
+===========================  ================================================  =======================
+Path                         Budget at the slow corner, 7.0 ns                 Release 1.1
+===========================  ================================================  =======================
+capture read into its        7.0 - 6.48 x 1.05 - 0.2 + 1.0 = 1.0 ns for the    7.0 - 5.22 x 1.05 - 0.2
+register                     scan flop's setup (0.32 to 0.35 ns), its wire     = 1.32 ns, balanced
+                             and the early branch's skew and OCV               clock
+capture macro inputs         launched in the channels, captured 1.0 ns early;  balanced clock
+(address, data, enables,     the input hold times (0.85 ns on ``A_ADDR``,
+BIST port)                   1.05 ns on ``A_DIN``) grow easier
+map lane read into ``MAPQ``  1.32 ns, balanced clock (rule S1: a lane's         1.32 ns
+                             clock is never taken early for its read)
+===========================  ================================================  =======================
+
+Before the tree, placement and its repair see the offset as a latency of
+-1.0 ns on the capture macros' clock pins (constraints/tseq_d512_place.sdc).
+After the tree, flow/d512_clocks.tcl finds the capture macros by hierarchy
+name and walks up each one's branch to the first net whose arrival lies
+1.25 ns before the pins' (1.0 ns and 0.25 ns for a buffer and its wire),
+passing over nets behind an odd number of inverters, and moves the pins
+onto it through a buffer beside them. Where a branch gives less than the
+plan, the read registers' clock gate takes a delay cell for the shortfall,
+since what they launch goes to the link and the drain with several ns to
+spare. flow/sram_clocks.tcl reports each SRAM's clock arrival, its offset
+from the registers' mean, its input slack and its read slack; the clock
+paths carry the constraints' 5% derates, so the part of an early branch
+that no register shares is timed with its own spread.
+
+Floorplan
+~~~~~~~~~
+
+The macros take 4 x 150,102 + 79,720 + 8 x 93,181 = 1,425,574 um2 (release
+1.0: 1,167,655). The outline follows the release's rule: with a placed cell
+area A, the core area is A / 0.46 + 1.426 mm2 at 3:2 with 12 um margins,
+in whole rows and sites. Until the derivative's RTL freeze the outline is
+planned for A = 915,000 um2 (release 1.1's 910,631 um2 and the backlog
+register): a die of 1,532.16 x 2,298.24 um (3.521 mm2) and a core of
+1,508.16 x 2,268.00 um.
+
+The column keeps the release's order and pairing, capture words 0 to 3 at
+the south end and then lanes 0 to 7, and is now 1,715.6 um of macros. With
+five gaps of 15 um and the column at least 40 um shorter than the core, the
+six channels share 437 um. Each channel is sized from what it holds: the
+cells on its two macros' signal pins, traced back through two levels of
+logic on the inputs (a capture channel: the read registers and the write
+data and address registers of two words; a lane channel: both lanes'
+``MAPQ`` and their address drive), counted at 35% of the channel's area,
+since the pins of two macros route through it as well. A cell on the pins
+of several macros counts a share for each. The shares are in proportion to
+those areas, no channel under 60 um or over 100 um:
+
+===========================  ==========  ==============
+Channel                      Width       Cells need
+===========================  ==========  ==============
+capture words 0 and 1        100 um      61.8 um
+capture words 2 and 3        84 um       51.4 um
+lanes 0 and 1                64 um       39.3 um
+lanes 2 and 3                63 um       38.7 um
+lanes 4 and 5                62 um       38.5 um
+lanes 6 and 7                62 um       38.4 um
+===========================  ==========  ==============
+
+The die is 60 um wider than release 1.0's, and the width goes to the west
+strip (295 um against 210 um), not the spine (429 um). With the release's
+strip the placement's congestion estimate found 8,771 tracks of vertical
+overflow in the strip, where the slices' event codes run north to the
+lanes, against 957 in a 514 um spine; at 295 um it found 2,006 (placement
+trials DP1 to DP5, runs/d512.rst). The 512x32 entry macro, now 191.34 um
+tall, stays at the south end of the spine with its pins facing north, and
+the spine still holds it with its halos.
+
+Flow
+~~~~
+
+The taller column moves the lanes north of the slices that drive their
+addresses, and release 1.0's worst path charged its wires at about 2.3 ns
+per mm. The derivative's flow therefore starts from the 156.25 MHz grade's
+settings: placement repair aiming 1.2 ns past zero, 0.6 ns at the tree and
+on the global routes, repair to the 0.05 ns margin on the extracted wires
+and a timing ECO on the routed database. The event-code paths were judged
+at placement with scan flops, clock gates, OCV and uncertainty, and the
+capture clocks' planned offset as the only modelled skew: the worst setup
+slack there was +0.708 ns, on a capture read, so the column kept its order
+and the RTL its latency of 8 cycles.
+
+Power
+~~~~~
+
+The 512-word macros take more energy per access, and the buffer is written
+every cycle of the workload, about 10.8 mW more at typical, so the power
+should come to about 214 mW. The TopMetal1 straps are about 4% longer, and
+the drop should stay near 1.15%, under the 1.6% limit. Decap, spares, scan
+chains and their reach follow release 1.0's rules, and ``N_STATES`` stays
+10. runs/d512.rst records the derivative's runs.
+
 Hand-off
 --------
 

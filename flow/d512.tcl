@@ -32,9 +32,14 @@ set channel_cone_depth 2
 # The die is 60 um wider than release 1.0's. The width goes to the west
 # strip, not the spine: with the release's 210 um strip, placement trial
 # DP1 read 8,771 tracks of vertical overflow in the strip against 957 in a
-# 514 um spine. At 295 um (trial DP5) the strip keeps 2,006 and the spine,
-# 429 um wide, still holds the entry macro with its halos.
-set west_strip 295.0
+# 514 um spine. At 295 um (trial DP5) the strip keeps 2,006 and the spine
+# still holds the entry macro with its halos. It is 286.56 um, since at
+# 295 um the column's east edge came 6.8 um short of a TopMetal1 VDD
+# strap's centre: the power grid ran the SRAMs' Metal5 straps on into the
+# rows to reach it, where they met the rails' via stacks (28 router markers
+# in run DR1). At 286.56 um both edges keep over 11 um from the straps, and
+# the SRAM straps end over the macros.
+set west_strip 286.56
 
 # Placement
 # The capture read registers are bare flops on A_DOUT, placed beside the

@@ -43,7 +43,8 @@ foreach macro $capture_macros {
   }
 
   # Up the branch to the first net early enough, allowing for the new
-  # buffer and its wire
+  # buffer and its wire. Nets behind an odd number of inverters carry no
+  # rising edge and are passed over.
   set chosen NULL
   set net $leaf
   while {1} {
@@ -53,6 +54,9 @@ foreach macro $capture_macros {
     }
     set net [$input getNet]
     set upper [clock_arrival [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] func_slow]
+    if {![string is double -strict $upper]} {
+      continue
+    }
     set chosen $net
     if {$upper <= $before - $capture_clock_early - $early_buffer_allowance} {
       break

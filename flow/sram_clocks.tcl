@@ -1,5 +1,6 @@
 # Read and input slack and clock arrival of every SRAM, after the tree
 source flow/route_settings.tcl
+set ::clock_tree_built 1
 set stage [expr {[info exists ::env(SRAM_REPORT_STAGE)] ? $::env(SRAM_REPORT_STAGE) : "cts"}]
 load_stage $stage
 if {$stage eq "cts"} {
