@@ -99,3 +99,37 @@ d512-sram-clocks: d512-source
 		$(PNR) -threads $(THREADS) -exit flow/sram_clocks.tcl > $(D512_BUILD)/cts/sram_clocks.log 2>&1 \
 		|| { tail -20 $(D512_BUILD)/cts/sram_clocks.log; exit 1; }
 	@grep -h '^sram_clocks:' $(D512_BUILD)/cts/sram_clocks.log
+
+.PHONY: d512-layout signoff-d512 d512-readme-image d512-worst-paths
+
+# Every stage of the derivative to the filled GDS and its pictures
+d512-layout: d512-source
+	$(D512_MAKE) gds final-image
+
+# The derivative's own checks and its sign-off run. Its misses before
+# closure stand in signoff/pending, so the run ends open, not failed.
+signoff-d512: d512-layout d512-own-checks
+	signoff run signoff/tseq-d512.toml -j 12 --out $(D512_SIGNOFF) $(SIGNOFF_FLAGS)
+
+d512-worst-paths: d512-source
+	$(D512_MAKE) worst-paths
+
+# The README's picture of the derivative's layout; IMAGE_RUN names the run
+# that made it
+d512-readme-image: d512-source
+	$(D512_MAKE) readme-image README_IMAGE=doc/tseq_d512.png FINAL_DEF=$(D512_BUILD)/final/tseq.def
+
+.PHONY: d512-checks
+
+# CI's checks of the derivative's flow through placement, one after another
+# in one make, since each needs the placement: the floorplan check, the
+# equivalence of the placed netlist with the RTL, the early constraint
+# check and the scan, four-state and self-test simulations of the placed
+# netlist
+d512-checks: d512-source
+	$(D512_MAKE) place
+	$(D512_MAKE) floorplan-check
+	$(D512_MAKE) eq NETLIST=$(D512_BUILD)/place/tseq.v EQ_DIR=$(D512_BUILD)/eq_place
+	signoff run signoff/tseq-d512.toml --early $(D512_BUILD)/place/tseq.def --out build/signoff/early-d512
+	$(D512_MAKE) sim-netlist NETLIST=$(D512_BUILD)/place/tseq.v \
+		SCAN_CHAINS=$(D512_BUILD)/scan/chains.txt SIM_DIR=$(D512_BUILD)/sim

@@ -19,3 +19,4 @@ include tools/paths.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/d512.mk
+include tools/d512_tests.mk
