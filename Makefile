@@ -12,14 +12,16 @@ include tools/tools.mk
 .PHONY: test $(TEST_PARTS) eq-place early sim-placed
 
 # What CI runs. The bench groups of both releases (bench, coverage and
-# mutants for 1.0, the bench for the ECO), the 156.25 MHz grade's bench
-# at 6.4 ns (tools/grade.mk) and the 512-group derivative's bench
-# (tools/d512.mk), the marker unit bench and the timestamp carries need
-# only the sources; the layout checks need the flow through placement, its
-# equivalence with the RTL, the early constraint check, the floorplan check
-# and the netlist simulations, each with its bad cases, for release 1.0 and
-# for the derivative. Three of them run side by side.
-TEST_PARTS := function function-eco1 function-156 function-d512 marker timestamp layout-checks d512-checks
+# mutants for 1.0, the bench for the ECO), the 156.25 MHz grade's bench at
+# 6.4 ns (tools/grade.mk) and the 512-group derivative's bench
+# (tools/d512.mk) with its runs outside sign-off (tools/d512_tests.mk), the
+# marker unit bench and the timestamp carries need only the sources. The
+# layout checks need the flow through placement, its equivalence with the
+# RTL, the early constraint check, the floorplan check and the netlist
+# simulations, each with its bad cases, for release 1.0 and for the
+# derivative. Three of them run side by side.
+TEST_PARTS := function function-eco1 function-156 function-d512 d512-bench-extra marker timestamp layout-checks \
+	d512-checks
 
 test:
 	$(MAKE) -j 3 $(TEST_PARTS)
