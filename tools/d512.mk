@@ -125,7 +125,7 @@ d512-readme-image: d512-source
 # in one make, since each needs the placement: the floorplan check, the
 # equivalence of the placed netlist with the RTL, the early constraint
 # check and the scan, four-state and self-test simulations of the placed
-# netlist
+# netlist with their bad inputs (tools/d512_tests.mk)
 d512-checks: d512-source
 	$(D512_MAKE) place
 	$(D512_MAKE) floorplan-check
@@ -133,3 +133,4 @@ d512-checks: d512-source
 	signoff run signoff/tseq-d512.toml --early $(D512_BUILD)/place/tseq.def --out build/signoff/early-d512
 	$(D512_MAKE) sim-netlist NETLIST=$(D512_BUILD)/place/tseq.v \
 		SCAN_CHAINS=$(D512_BUILD)/scan/chains.txt SIM_DIR=$(D512_BUILD)/sim
+	$(MAKE) d512-sim-cases

@@ -59,7 +59,8 @@ sim-mbist:
 # Each bad input is an edit of the netlist, named sim_CHECK_*.sed, with the
 # text that the check must report in its first line. A .sram.sed beside it
 # edits a copy of the kit's SRAM model named in its own first line. Every
-# case must fail with that text.
+# case must fail with that text. SIM_CASES on the command line gives
+# another list.
 SIM_CASES    := $(filter-out %.sram.sed,$(wildcard tests/cases/sim_*.sed))
 SIM_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
@@ -76,9 +77,9 @@ sim-cases:
 			echo "$$name: the edit leaves $(SIM_NETLIST) unchanged"; failed=1; continue; \
 		fi; \
 		models=; \
-		if [ -f tests/cases/$$name.sram.sed ]; then \
-			model=$$(sed -n '1s/^# model: //p' tests/cases/$$name.sram.sed); \
-			sed -f tests/cases/$$name.sram.sed $(SIM_KIT)/sg13g2_sram/verilog/$$model > $$folder/$$name.v \
+		if [ -f $$(dirname $$edit)/$$name.sram.sed ]; then \
+			model=$$(sed -n '1s/^# model: //p' $$(dirname $$edit)/$$name.sram.sed); \
+			sed -f $$(dirname $$edit)/$$name.sram.sed $(SIM_KIT)/sg13g2_sram/verilog/$$model > $$folder/$$name.v \
 				|| { failed=1; continue; }; \
 			models=$$folder/$$name.v; \
 		fi; \
