@@ -8,7 +8,10 @@ import pya
 
 pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+# The SRAM masters, the release's unless the build names its own
 masters = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+if "sram_masters" in globals() and sram_masters:
+    masters = sram_masters.split()
 lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
         os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
 lefs += [os.path.join(pdk, "libs.ref", "sg13g2_sram", "lef", m + ".lef") for m in masters]
