@@ -51,7 +51,7 @@ $(BUILD)/final/tseq.odb: flow/final.tcl $(ROUTE_SETTINGS) $(MODE_SDCS) $(BUILD)/
 $(BUILD)/final/tseq_nofill.gds: flow/gds.py $(BUILD)/final/tseq.odb
 	@start=$$(date +%s); \
 	$(KLAYOUT) -b -r flow/gds.py -rd def_file=$(BUILD)/final/tseq.def -rd out=$@ \
-		> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
+		-rd sram_masters="$(SRAM_MASTERS)" > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }; \
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/runtime.txt
 
 $(BUILD)/final/tseq.gds: flow/fill.py $(BUILD)/final/tseq_nofill.gds $(BUILD)/final/tseq.odb
@@ -80,7 +80,7 @@ define floorplan_image
 	@mkdir -p $(BUILD)/final
 	@start=$$(date +%s); \
 	$(KLAYOUT) -b -r flow/floorplan_image.py -rd def_file=$(FINAL_DEF) -rd out=$(BUILD)/final/tseq_floorplan.png \
-		$(if $(IMAGE_RUN),-rd run=$(IMAGE_RUN)) > $(BUILD)/final/floorplan_image.log 2>&1 \
+		-rd sram_masters="$(SRAM_MASTERS)" $(if $(IMAGE_RUN),-rd run=$(IMAGE_RUN)) > $(BUILD)/final/floorplan_image.log 2>&1 \
 		|| { tail -20 $(BUILD)/final/floorplan_image.log; exit 1; }; \
 	echo "floorplan image: $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/final/runtime.txt
 	@grep -h '^floorplan_image:' $(BUILD)/final/floorplan_image.log
