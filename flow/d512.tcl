@@ -40,6 +40,8 @@ set channel_cone_depth 2
 # in run DR1). At 286.56 um both edges keep over 11 um from the straps, and
 # the SRAM straps end over the macros.
 set west_strip 286.56
+# Rows narrower than this between the column and the entry macro are blocked
+set entry_gap_min 30.0
 
 # Placement
 # The capture read registers are bare flops on A_DOUT, placed beside the

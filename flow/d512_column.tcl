@@ -177,3 +177,14 @@ foreach {lower upper} $column_order width $widths need $needs {
 
 # Entry macro at the south end of the spine, pins facing north
 place_macro -macro_name $entry -location [list $entry_x $core_ly] -orientation MX -exact
+
+# The rows between the column's halo and the entry macro's are too narrow
+# for a spare group, so they hold no cells: run DW1's cells there lay
+# 202.7 um from the nearest group
+set gap_x1 [expr {$column_x + $macro_width + $macro_halo}]
+set gap_x2 [expr {$entry_x - $macro_halo}]
+if {$gap_x2 > $gap_x1 && $gap_x2 - $gap_x1 < $entry_gap_min} {
+  set entry_height [expr {double([[$db findMaster $entry_master] getHeight]) / $dbu}]
+  create_blockage -region [list $gap_x1 $core_ly $gap_x2 [expr {$core_ly + $entry_height + $macro_halo}]]
+  puts [format "macros: rows of %.1f um between the column and the entry macro blocked" [expr {$gap_x2 - $gap_x1}]]
+}
