@@ -1,9 +1,20 @@
-# Read and input slack and clock arrival of every SRAM, after the tree
+# Read and input slack and clock arrival of every SRAM, after the tree: on
+# the placement's wire estimate at the tree, on the stage's own extraction
+# once routed
 source flow/route_settings.tcl
 set ::clock_tree_built 1
 set stage [expr {[info exists ::env(SRAM_REPORT_STAGE)] ? $::env(SRAM_REPORT_STAGE) : "cts"}]
 load_stage $stage
-if {$stage eq "cts"} {
+if {[file exists $build_dir/$stage/${design}_slow.spef]} {
+  foreach corner {slow fast} {
+    read_spef -name $corner $build_dir/$stage/${design}_$corner.spef
+  }
+  foreach {mode sdc} $modes {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs -spef slow
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs -spef fast
+  }
+  read_modes
+} elseif {$stage eq "cts"} {
   estimate_parasitics -placement
 } else {
   estimate_parasitics -global_routing
