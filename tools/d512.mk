@@ -89,7 +89,7 @@ d512-gds: d512-source
 d512-own-checks: d512-source
 	$(D512_MAKE) own-checks
 
-.PHONY: d512-sram-clocks
+.PHONY: d512-sram-clocks d512-sram-clocks-routed
 
 # Read and input slack and clock arrival of each SRAM after the tree
 d512-sram-clocks: d512-source
@@ -134,3 +134,11 @@ d512-checks: d512-source
 	$(D512_MAKE) sim-netlist NETLIST=$(D512_BUILD)/place/tseq.v \
 		SCAN_CHAINS=$(D512_BUILD)/scan/chains.txt SIM_DIR=$(D512_BUILD)/sim
 	$(MAKE) d512-sim-cases
+
+# The same on the routed and extracted layout that the final one is made of
+d512-sram-clocks-routed: d512-source
+	$(D512_MAKE) $(D512_BUILD)/eco_timing/tseq.odb
+	BUILD=$(D512_BUILD) GRADE_SETTINGS=$(D512_SETTINGS_FILE) SRAM_REPORT_STAGE=eco_timing \
+		$(PNR) -threads $(THREADS) -exit flow/sram_clocks.tcl > $(D512_BUILD)/eco_timing/sram_clocks.log 2>&1 \
+		|| { tail -20 $(D512_BUILD)/eco_timing/sram_clocks.log; exit 1; }
+	@grep -h '^sram_clocks:' $(D512_BUILD)/eco_timing/sram_clocks.log
