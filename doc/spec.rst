@@ -514,13 +514,17 @@ lanes 6 and 7                62 um       38.4 um
 ===========================  ==========  ==============
 
 The die is 60 um wider than release 1.0's, and the width goes to the west
-strip (295 um against 210 um), not the spine (429 um). With the release's
-strip the placement's congestion estimate found 8,771 tracks of vertical
-overflow in the strip, where the slices' event codes run north to the
-lanes, against 957 in a 514 um spine; at 295 um it found 2,006 (placement
-trials DP1 to DP5, runs/d512.rst). The 512x32 entry macro, now 191.34 um
-tall, stays at the south end of the spine with its pins facing north, and
-the spine still holds it with its halos.
+strip (286.56 um against 210 um), not the spine (437 um). With the
+release's strip the placement's congestion estimate found 8,771 tracks of
+vertical overflow in the strip, where the slices' event codes run north to
+the lanes, against 957 in a 514 um spine; at 295 um it found 2,006 and at
+286.56 um 1,631 (placement trials DP1 to DP6, runs/d512.rst). The strip
+stops at 286.56 um so that both edges of the column keep over 11 um from
+the TopMetal1 straps: at 295 um the power grid ran the SRAMs' Metal5
+straps past the east halo to a strap's centre and into the rows' via
+stacks. The 512x32 entry macro, now 191.34 um tall, stays at the south end
+of the spine with its pins facing north, and the 10.5 um of rows left
+between it and the column are blocked, since no spare group fits there.
 
 Flow
 ~~~~
@@ -545,6 +549,21 @@ should come to about 214 mW. The TopMetal1 straps are about 4% longer, and
 the drop should stay near 1.15%, under the 1.6% limit. Decap, spares, scan
 chains and their reach follow release 1.0's rules, and ``N_STATES`` stays
 10. runs/d512.rst records the derivative's runs.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 75c5fdd, with
+d512/tseq-d512-rtl.patch as it stands there; every layout run from its
+first synthesis (DS1) on was built from it. The first pass, signed off in
+every mode and corner as run DW2, measured 951,852 um2 of standard cells on
+its final layout, 47.7% of the core planned for 915,000 um2. At 46% and
+3:2 with 12 um margins, in whole rows and sites (flow/floorplan.tcl with
+that area), the measured area gives a core of 1,526.40 x 2,294.46 um and a
+die of 1,550.40 x 2,325.60 um, 3,605,610 um2, with channels of 77 um on
+average. That outline joins the derivative's limits. After the freeze an
+RTL change needs a reason from a timing report, a review or a failing
+test, as for the releases.
 
 Hand-off
 --------

@@ -8,7 +8,8 @@ standard-cell area without the macros. Records: synthesis-size.rst,
 placement-timing.rst, first-signoff.rst, second-signoff.rst, extra-drc.rst,
 views-read.rst, clean-rebuild.rst, release.rst, eco1.rst, grade156.rst
 (the 156.25 MHz grade, whose setup is timed at 6.4 ns),
-power-corners.rst and bench-edges.rst. From W2 on, overflow is that after
+power-corners.rst, bench-edges.rst, and d512.rst and d512-bench.rst (the
+512-group derivative). From W2 on, overflow is that after
 the global route's repair, and runs/signoff.csv holds
 the figures that the last whole run recorded.
 
@@ -64,6 +65,28 @@ PC3  \-       ECO 1: power, drop, slow    \-         \-        \-         \-    
 PC4  \-       ECO 1: power, drop, fast    \-         \-        \-         \-        \-   \-
 M3   13f3c88  grade: bench, old run list  \-         \-        \-         \-        \-   \-
 M4   13f3c88  bench, mutants, all three   \-         \-        \-         \-        \-   \-
+DS1  \-       d512: synthesis             \-         \-        \-         \-        \-   617,337 um2
+DP1  \-       d512: place, strip 210      +0.709 ns  0         \-         23,617    \-   843,012 um2
+DP2  \-       d512: place, cone of 4      +0.708 ns  0         \-         24,113    \-   835,586 um2
+DP3  \-       d512: place, strip 270      +0.708 ns  0         \-         11,611    \-   833,530 um2
+DP4  \-       d512: place, cone of 2      +0.708 ns  0         \-         10,802    \-   833,174 um2
+DP5  \-       d512: place, strip 295      +0.708 ns  0         \-         8,547     \-   832,048 um2
+DT1  \-       d512: tree of DP5           +0.471 ns  0         +0.036 ns  \-         \-   \-
+DG1  \-       d512: global route of DP5   +0.585 ns  0         +0.064 ns  34        \-   \-
+DR1  \-       d512: detailed route, DP5   -0.073 ns  -0.074    +0.079 ns  \-         28   \-
+DP6  75c5fdd  d512: place, strip 286.56   +0.708 ns  0         \-         8,388     \-   832,904 um2
+DT2  75c5fdd  d512: tree of DP6           +0.464 ns  0         +0.037 ns  \-         \-   \-
+DG2  75c5fdd  d512: global route of DP6   -1.239 ns  -3.5 ns   +0.069 ns  0         \-   \-
+DR2  75c5fdd  d512: detailed route, DP6   +0.058 ns  0         +0.085 ns  \-         0    \-
+DW1  2eb0a69  d512: whole sign-off, DP6   +0.075 ns  0         +0.085 ns  0         0    918,997 um2
+DP7  4ab786a  d512: place, gap blocked    +0.71 ns   0         \-         \-         \-   \-
+DT3  4ab786a  d512: tree of DP7           -0.302 ns  -48.0 ns  +0.037 ns  \-         \-   \-
+DG3  4ab786a  d512: global route of DP7   -1.387 ns  -4.2 ns   +0.031 ns  29        \-   \-
+DR3  4ab786a  d512: detailed route, DP7   +0.050 ns  0         +0.081 ns  \-         0    \-
+DW2  4ab786a  d512: whole sign-off, DP7   +0.073 ns  0         +0.085 ns  29        0    951,852 um2
+DF3  75c5fdd  d512: bench, mutants        \-         \-        \-         \-        \-   \-
+DF4  65813ff  d512: simulator runs        \-         \-        \-         \-        \-   \-
+C4   65813ff  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -148,3 +171,16 @@ M3 and M4 ran ``signoff run --only lock,design,bench,coverage,mutants`` on
 back to the release's, before the bench's directed edge case: mutants 1
 and 23 survive (25 of 30). M4 is the three releases with that case: 27 of
 30 and 20 of 20 control mutants in each, 12 of 12 bench runs.
+
+Runs D belong to the 512-group derivative (d512.rst and d512-bench.rst);
+its setup is timed at 7.0 ns, and its overflow at placement is the
+placement report's estimate, at the global route the route's own after its
+repair. DS1 to DR1 ran on the working tree before 75c5fdd, which holds
+DS1's RTL; DP6 to DR2 on that tree with its strip of 286.56 um. DW1 is
+``signoff run signoff/tseq-d512.toml`` on DP6's layout, which failed only
+on the record; DW2 is ``make signoff-d512`` on DP7's, SIGNOFF OPEN with the
+record pending. DF1 to DF3 ran sign-off's bench, coverage and mutants on
+the derivative's bench as it was written; DF3's figures are DW2's. C4
+rebuilt releases 1.0, 1.1 and 2.0 in a fresh clone of 65813ff, after the
+derivative's hooks (5184974, d8dae08): synthesis netlists, final DEF and
+final netlists equal to runs/layouts.md5 and runs/grade156.md5, 9 of 9.
