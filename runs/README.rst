@@ -87,6 +87,7 @@ DW2  4ab786a  d512: whole sign-off, DP7   +0.073 ns  0         +0.085 ns  29    
 DF3  75c5fdd  d512: bench, mutants        \-         \-        \-         \-        \-   \-
 DF4  65813ff  d512: simulator runs        \-         \-        \-         \-        \-   \-
 C4   65813ff  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
+C5   4ab786a  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -184,3 +185,6 @@ the derivative's bench as it was written; DF3's figures are DW2's. C4
 rebuilt releases 1.0, 1.1 and 2.0 in a fresh clone of 65813ff, after the
 derivative's hooks (5184974, d8dae08): synthesis netlists, final DEF and
 final netlists equal to runs/layouts.md5 and runs/grade156.md5, 9 of 9.
+C5 did the same in a fresh clone of 4ab786a, after every hook that the
+derivative added to the release's scripts (the last, 36693b8, gives the GDS
+merge the build's SRAM masters): 9 of 9 equal.

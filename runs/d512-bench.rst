@@ -171,7 +171,7 @@ and a gap run of 314 s. Fail bits 8 and 11 were not set in run DF4.
 
 The first-cycle edit fails the core_reset run without the scramble too, and
 we have no RTL bad input that fails only with the macros scrambled. That
-the scramble takes effect was shown by hand in run DF4. With the writes
+the scramble takes effect was shown once in run DF4, outside make. With the writes
 taken out of a copy of tb/tseq_sram_scramble.sv, the run reports
 ``testbench: map word kept through a core reset``.
 

@@ -190,7 +190,7 @@ on the filled GDS.
   before it at the own checks: utilization 46.1% (918,997 um2), decap
   6.37%, spares 1.13%, but a cell at (1,094, 17) um lay 202.7 um from the
   nearest spare group, in the rows between the column and the entry macro;
-  the sign-off run was started by hand. The scan, four-state and self-test
+  the sign-off run was then started on its own. The scan, four-state and self-test
   simulations of its final netlist passed.
 - DW2 (commit 4ab786a, layout of DP7, ``make signoff-d512``): the own checks
   passed, then SIGNOFF OPEN with 29 checks passed and the record open, as
