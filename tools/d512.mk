@@ -142,3 +142,15 @@ d512-sram-clocks-routed: d512-source
 		$(PNR) -threads $(THREADS) -exit flow/sram_clocks.tcl > $(D512_BUILD)/eco_timing/sram_clocks.log 2>&1 \
 		|| { tail -20 $(D512_BUILD)/eco_timing/sram_clocks.log; exit 1; }
 	@grep -h '^sram_clocks:' $(D512_BUILD)/eco_timing/sram_clocks.log
+
+.PHONY: d512-views
+
+# Hand-off views of the derivative's layout in its own folder
+d512-views: d512-source
+	$(D512_MAKE) views-layout
+
+.PHONY: d512-views-check
+
+# The derivative's views read back against its last sign-off run
+d512-views-check: d512-source
+	$(D512_MAKE) views-check
