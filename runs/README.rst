@@ -88,6 +88,7 @@ DF3  75c5fdd  d512: bench, mutants        \-         \-        \-         \-    
 DF4  65813ff  d512: simulator runs        \-         \-        \-         \-        \-   \-
 C4   65813ff  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
 C5   4ab786a  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
+DV1  8ad2f9b  d512: views read back, DW2  \-         \-        \-         \-        \-   \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -187,4 +188,6 @@ derivative's hooks (5184974, d8dae08): synthesis netlists, final DEF and
 final netlists equal to runs/layouts.md5 and runs/grade156.md5, 9 of 9.
 C5 did the same in a fresh clone of 4ab786a, after every hook that the
 derivative added to the release's scripts (the last, 36693b8, gives the GDS
-merge the build's SRAM masters): 9 of 9 equal.
+merge the build's SRAM masters): 9 of 9 equal. DV1 built the derivative's
+hand-off views of DW2's layout and read them back against DW2's sign-off
+run (``make d512-views d512-views-check``, d512.rst).

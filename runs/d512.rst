@@ -281,5 +281,21 @@ What stays open
   balancing moved three of them again.
 - The outline was planned for 915,000 um2 and holds 951,852 um2 (47.7%);
   at the RTL freeze it is fixed from the measured area (doc/spec.rst).
-- The derivative's hand-off views were not built, and the kit's extra DRC
-  rules were not run on its layout.
+- The kit's extra DRC rules on DW2's layout (``signoff run
+  signoff/tseq-d512-extra.toml --only drc``, run DX1) had not finished
+  after 72 minutes when these records were written; they are not judged.
+
+Hand-off views (DV1)
+--------------------
+
+``make d512-views`` built the derivative's views of DW2's layout in
+build/d512/views (LEF with 625 signal and 2 supply pins on a 1,532.16 x
+2,298.24 um outline, Liberty and SPEF at each corner, the netlists and the
+SDC of each mode), and ``make d512-views-check`` read them back against
+DW2's sign-off run::
+
+   PASS timing: 57 figures in 3 corners
+   PASS gds: outline, extent and 645 pin rectangles
+
+Each of the six bad inputs of tests/cases/views_* failed with its text.
+The LEF is the derivative's own and is compared with no release's.
