@@ -89,6 +89,7 @@ DF4  65813ff  d512: simulator runs        \-         \-        \-         \-    
 C4   65813ff  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
 C5   4ab786a  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
 DV1  8ad2f9b  d512: views read back, DW2  \-         \-        \-         \-        \-   \-
+DX1  4905441  d512: extra DRC, stopped     \-         \-        \-         \-        \-   \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -190,4 +191,6 @@ C5 did the same in a fresh clone of 4ab786a, after every hook that the
 derivative added to the release's scripts (the last, 36693b8, gives the GDS
 merge the build's SRAM masters): 9 of 9 equal. DV1 built the derivative's
 hand-off views of DW2's layout and read them back against DW2's sign-off
-run (``make d512-views d512-views-check``, d512.rst).
+run (``make d512-views d512-views-check``, d512.rst). DX1 ran the kit's
+extra DRC rules on DW2's layout and was stopped unfinished after 93
+minutes.

@@ -282,8 +282,9 @@ What stays open
 - The outline was planned for 915,000 um2 and holds 951,852 um2 (47.7%);
   at the RTL freeze it is fixed from the measured area (doc/spec.rst).
 - The kit's extra DRC rules on DW2's layout (``signoff run
-  signoff/tseq-d512-extra.toml --only drc``, run DX1) had not finished
-  after 72 minutes when these records were written; they are not judged.
+  signoff/tseq-d512-extra.toml --only drc -j 2``, run DX1) had not
+  finished after 93 minutes (the grade's took 55) and the run was stopped;
+  they are not judged.
 
 Hand-off views (DV1)
 --------------------
