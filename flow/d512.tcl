@@ -17,10 +17,11 @@ set column_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_b
 set entry_master RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # Outline
-# Until the derivative's RTL freeze, the outline is planned for 915,000 um2
-# of cells: release 1.1's 910,631 um2 on its final layout and the capture's
-# backlog register, which no longer shares the read register.
-set frozen_cell_area [expr {[info exists ::env(FP_CELL_AREA)] ? $::env(FP_CELL_AREA) : 915000}]
+# Fixed at the derivative's RTL freeze (doc/spec.rst, Derivative, RTL
+# freeze): the standard-cell area of the first whole sign-off's final layout
+# (run DW2), 951,852 um2, at 46% and 3:2 gives a die of 1,550.40 x
+# 2,325.60 um. The first pass used 915,000 um2, planned before the freeze.
+set frozen_cell_area [expr {[info exists ::env(FP_CELL_AREA)] ? $::env(FP_CELL_AREA) : 951852}]
 
 # Column with pairs of two heights, channels sized from their cells. A
 # channel's cells fill a third of it, since the pins of two macros route
@@ -29,17 +30,21 @@ set column_script flow/d512_column.tcl
 set channel_fill 0.35
 set channel_cone_depth 2
 
-# The die is 60 um wider than release 1.0's. The width goes to the west
+# The die is wider than release 1.0's, and the width goes to the west
 # strip, not the spine: with the release's 210 um strip, placement trial
 # DP1 read 8,771 tracks of vertical overflow in the strip against 957 in a
-# 514 um spine. At 295 um (trial DP5) the strip keeps 2,006 and the spine
-# still holds the entry macro with its halos. It is 286.56 um, since at
-# 295 um the column's east edge came 6.8 um short of a TopMetal1 VDD
-# strap's centre: the power grid ran the SRAMs' Metal5 straps on into the
-# rows to reach it, where they met the rails' via stacks (28 router markers
-# in run DR1). At 286.56 um both edges keep over 11 um from the straps, and
-# the SRAM straps end over the macros.
-set west_strip 286.56
+# 514 um spine. The column's edges keep clear of the TopMetal1 straps'
+# centres (every 51.68 um on the frozen outline, from x = 77.52 um): at
+# 6.8 um from one (trial DP5) the power grid ran the SRAMs' Metal5 straps
+# on past the halo into the rows, where they met the rails' via stacks (28
+# router markers in run DR1). The macros are 784.48 um wide, 9.28 um more
+# than 15 strap spacings, so both edges keep the most room, 21.2 um, with
+# the west edge 21.2 um east of a strap: at 293.28 um the edges lie 21.04
+# and 30.64 um (west) and 30.32 and 21.36 um (east) from the nearest
+# straps. flow/d512_column.tcl stops where an edge comes within
+# column_strap_clear of a strap's centre.
+set west_strip 293.28
+set column_strap_clear 11.0
 # Rows narrower than this between the column and the entry macro are blocked
 set entry_gap_min 30.0
 

@@ -160,6 +160,25 @@ if {$strip < $west_strip_min} {
 }
 set column_x [expr {floor(($core_lx + $strip) / $site_width) * $site_width}]
 set column_y [expr {$core_ly + ($core_uy - $core_ly - $column_height) / 2.0}]
+
+# Both column edges keep clear of the TopMetal1 straps' centres, which
+# flow/pdn.tcl lays by the taps' rule: a strap whose centre lies just
+# beyond an edge draws the SRAMs' Metal5 straps into the rows (run DR1)
+set die_ux [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set tm1_pitch [expr {round($die_ux / $taps_per_edge / $tm1_per_tap / 0.02) * 0.02}]
+set tap_step [expr {$tm1_pitch * $tm1_per_tap / 2.0}]
+set tap_first [expr {round(($die_ux - (2 * $taps_per_edge - 1) * $tap_step) / 2.0 / 0.01) * 0.01}]
+foreach edge [list $column_x [expr {$column_x + $macro_width}]] {
+  set nearest 1e9
+  for {set centre $tap_first} {$centre < $die_ux} {set centre [expr {$centre + $tm1_pitch / 2.0}]} {
+    set nearest [expr {min($nearest, abs($edge - $centre))}]
+  }
+  puts [format "macros: column edge at x %.2f lies %.2f um from the nearest TopMetal1 strap centre" $edge $nearest]
+  if {$nearest < $column_strap_clear} {
+    error [format "macros: column edge at x %.2f is %.2f um from a TopMetal1 strap centre, under %.1f um" \
+      $edge $nearest $column_strap_clear]
+  }
+}
 puts [format "macros: column at x %.2f, y %.2f to %.2f, %.0f um shorter than the core, gaps %.0f um" \
   $column_x $column_y [expr {$column_y + $column_height}] [expr {$core_uy - $core_ly - $column_height}] $pair_gap]
 

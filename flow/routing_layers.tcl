@@ -15,7 +15,7 @@ set sram_lx 1e9
 set sram_ux -1e9
 set sram_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $column_master} {
+  if {[lsearch -exact $column_masters [[$inst getMaster] getName]] >= 0} {
     set box [$inst getBBox]
     set sram_lx [expr {min($sram_lx, double([$box xMin]) / $dbu)}]
     set sram_ux [expr {max($sram_ux, double([$box xMax]) / $dbu)}]

@@ -101,3 +101,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 9
+
+# Outline, fixed at RTL freeze: the measured standard-cell area at 46% utilization and 3:2 gives a die of 1,550.40 x 2,325.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 3606000
