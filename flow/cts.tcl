@@ -5,6 +5,13 @@ set block [ord::get_db_block]
 set out_dir $build_dir/cts
 file mkdir $out_dir
 
+# A build may plan an early branch for some SRAM clocks: their pins leave
+# clk here and get a branch of their own once the tree stands
+if {[info exists early_clock_script]} {
+  source $early_clock_script
+  early_clock_detach
+}
+
 # Trees for clk and ring_clk. Leaves drive eight pins at most, the kit's
 # fanout limit. The tree builder buffers long wires by itself; a fixed
 # buffer distance made the clk tree over 40 levels deep.
@@ -86,9 +93,9 @@ foreach cell $delay_cells {
 puts [format "cts: ring_clk mean latency %.3f ns against %.3f ns of clk" \
   [mean_latency ring_clk func_slow] $core_latency]
 
-# A planned early branch for some SRAM clocks, where a build names one
+# The planned early branch
 if {[info exists early_clock_script]} {
-  source $early_clock_script
+  early_clock_branch
 }
 
 # SRAM clocks, shifted by the slack on both sides of each SRAM

@@ -71,14 +71,31 @@ set cts_setup_margin 0.6
 # SRAM clocks (design review S1): no SRAM clock comes later than the tree
 # gives it, and a clock moves earlier only where a side keeps under 0.3 ns
 # at the tree and both sides together keep both margins. The capture
-# macros' planned early branch comes first (flow/d512_clocks.tcl).
+# macros' clock comes from a branch of its own, planned capture_clock_early
+# ahead of the registers' mean, and their read registers' clock gate is
+# delayed by read_clock_late (flow/d512_clocks.tcl); the balancing leaves
+# them alone. The reads need about 1.2 ns more than a lane's; the split
+# keeps word 0's inputs, the capture's shortest, near the reads' margin
+# (run DT4: inputs +0.59 ns and reads +0.18 ns at 0.65 and 0.38 ns).
 set sram_clock_late_max 0.0
 set sram_balance_below_cts 0.30
 set sram_move_needs_sum 1
 set early_clock_script flow/d512_clocks.tcl
-set capture_clock_early 1.0
-# A buffer beside the pins and its wire from the chosen net
-set early_buffer_allowance 0.25
+set capture_clock_early 0.8
+set read_clock_late 0.4
+set sram_clock_planned [list $word_pattern]
+
+# The clock nets above the leaves run on Metal4 and Metal5, whose
+# resistance per micron is a quarter of Metal2's in the platform's RC
+# table; the tree gives its upper half a rule of double spacing as well
+set clock_layers Metal4-Metal5
+
+# Placement repairs once more on global routes (flow/place_route_repair.tcl),
+# and there and at the routing stage a second round takes the nets that the
+# incremental route after the first moved round the crowded mouths (run
+# DG3: +0.238 ns after repair, -1.387 ns after the incremental route)
+set place_route_repair 1
+set route_repair_rounds 2
 
 # On the global routes, repair aims at 0.6 ns: extraction read release
 # 1.0's routed layout 0.52 ns slower than the global routes' estimate

@@ -217,22 +217,29 @@ report_scenes routes
 # Repair on the routes. The SRAM clocks are balanced only once setup has
 # been repaired, since weak drivers on the first routes make the SRAM
 # inputs look short of time.
-global_route -start_incremental
-strengthen_clock_buffers global_route
-repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -skip_size_down
-report_scenes setup
-# Only SRAMs with a side still short move, since each shift costs hold
-# buffers on the other inputs
-balance_sram_clocks func_slow global_route $sram_balance_below
-estimate_parasitics -global_routing
-sram_hold_uncertainty
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin -skip_size_down
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
-estimate_parasitics -global_routing
-strengthen_clock_buffers repair
-report_scenes repair
+# A build may take further rounds where the incremental route after a
+# repair moved nets that then miss
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  global_route -start_incremental
+  strengthen_clock_buffers global_route
+  repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -setup -setup_margin $route_setup_margin -skip_size_down
+  report_scenes setup
+  # Only SRAMs with a side still short move, since each shift costs hold
+  # buffers on the other inputs
+  balance_sram_clocks func_slow global_route $sram_balance_below
+  estimate_parasitics -global_routing
+  sram_hold_uncertainty
+  repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin -skip_size_down
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  strengthen_clock_buffers repair
+  report_scenes repair
+  if {[worst_over_scenes max] >= 0} {
+    break
+  }
+}
 
 # Decap for the cells that repair added
 decap_summary topped [add_decap]

@@ -29,6 +29,9 @@ estimate_parasitics -placement
 repair_timing -setup {*}$place_repair_args
 repair_design -slew_margin $repair_slew_margin
 detailed_placement
+if {$place_route_repair} {
+  source flow/place_route_repair.tcl
+}
 check_placement
 
 global_connect

@@ -61,6 +61,8 @@ set sram_balance_below 0.10
 set sram_balance_below_cts 1e9
 set sram_move_needs_sum 0
 set sram_clock_buffer sg13g2_buf_4
+# SRAMs, by hierarchy name, whose clock comes from a planned branch
+set sram_clock_planned {}
 # Delay cells for clock shifts, from the slowest down
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 # Hold into the SRAMs needs extra margin at sign-off; it is given as
@@ -92,6 +94,8 @@ set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 # Residual overflow, in tracks summed over gcell edges, that the detailed
 # router is left to clear; it must then end with no marker
 set route_overflow_limit 250
+# Rounds of repair on the global routes, each ended by an incremental route
+set route_repair_rounds 1
 
 # Antennas
 set antenna_cell sg13g2_antennanp
@@ -141,7 +145,11 @@ proc load_stage {stage} {
     define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
   }
   source $::rc_script
-  set_routing_layers -signal $::signal_layers
+  if {$::clock_layers ne ""} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  } else {
+    set_routing_layers -signal $::signal_layers
+  }
   set_dont_use $::dont_use
 }
 
@@ -182,6 +190,17 @@ proc sram_slacks {macro scene} {
   return [list $worst_in [get_property $read slack]]
 }
 
+# SRAMs whose clock a build plans by a branch of its own, which the
+# balancing leaves alone
+proc sram_clock_planned {name} {
+  foreach pattern $::sram_clock_planned {
+    if {[string match *$pattern* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SRAM clocks: each SRAM's clock is moved so that its inputs and its read
 # keep about the same slack. An earlier clock comes from a net higher up
 # its branch that can take one more load, a later one from a delay cell in
@@ -197,6 +216,9 @@ proc balance_sram_clocks {scene tag {below 1e9}} {
   }
   foreach {macro in_slack out_slack} $slacks {
     set name [$macro getName]
+    if {[sram_clock_planned $name]} {
+      continue
+    }
     if {min($in_slack, $out_slack) >= $below} {
       continue
     }

@@ -78,6 +78,8 @@ set pin_edge_margin 20.0
 
 # Routing layers
 set signal_layers Metal2-Metal5
+# Layers of the clock nets above the registers' leaves; none: as signals
+set clock_layers {}
 set top_signal_layer Metal5
 
 # Power grid
@@ -147,6 +149,11 @@ set place_clock_sdc {}
 # buffering for length alone (a speed grade sets these)
 set place_design_args {}
 set place_repair_args {}
+# A build may repair once more on global routes before the placement is
+# final (flow/place_route_repair.tcl), aiming at this setup margin
+set place_route_repair 0
+set place_route_setup_margin 0.6
+set route_repair_rounds 1
 
 # Global routing, used for the congestion estimate after placement
 set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
