@@ -53,9 +53,9 @@ D512_MAKE = $(MAKE) BUILD=$(D512_BUILD) GRADE_SETTINGS=$(D512_SETTINGS_FILE) \
 .PHONY: function-d512 d512-synth d512-place d512-place-report d512-floorplan-check d512-eq-place \
 	d512-early d512-route d512-gds d512-own-checks d512-sim-placed
 
-# The derivative's bench
+# The derivative's bench, and sign-off's planted fault above address 255
 function-d512: d512-source
-	signoff run signoff/tseq-d512.toml --only lock,design,bench -j 6 --out build/signoff/function-d512
+	signoff run signoff/tseq-d512.toml --only lock,design,bench,faults -j 6 --out build/signoff/function-d512
 
 d512-synth: d512-source
 	$(D512_MAKE) synth
@@ -154,3 +154,14 @@ d512-views: d512-source
 # The derivative's views read back against its last sign-off run
 d512-views-check: d512-source
 	$(D512_MAKE) views-check
+
+.PHONY: d512-power-corners
+
+# Workload power and static drop of the derivative at the slow and fast
+# corners, by sign-off's power and drop checks alone, on the layout of its
+# last build; the typical corner is its sign-off's own
+d512-power-corners:
+	for c in $(POWER_CORNERS); do \
+		signoff run signoff/tseq-d512-power.toml --only power,ir -j 4 \
+			-D power_corner=$$c --out build/signoff/d512-power-$$c || exit 1; \
+	done

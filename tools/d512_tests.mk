@@ -6,18 +6,20 @@
 # cycles. Each run has a folder of its own in D512_RUNS_DIR and passes only
 # on exit 0 with the bench's pass line.
 D512_RUNS_DIR    ?= $(D512_BUILD)/bench_runs
-# The RTL folder, so that a bad input can stand in for it
+# The RTL folder and the bench's (model/ and tb/), so that a bad input can
+# stand in for either
 D512_RUNS_RTL    ?= $(D512_SRC)/rtl
+D512_RUNS_BENCH  ?= $(D512_SRC)
 D512_STUCK_SEEDS ?= 8 21 33
 
 D512_SIM_SRAMS := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(D512_MASTERS:%=$(SIM_KIT)/sg13g2_sram/verilog/%.v)
 
-# $(call d512_run,RUN,PLUSARGS,BOUND FILES)
+# $(call d512_run,RUN,PLUSARGS,BOUND FILES IN THE BENCH'S FOLDER)
 define d512_run
 	@rm -rf $(D512_RUNS_DIR)/$(1) && mkdir -p $(D512_RUNS_DIR)/$(1)
-	@for file in $(addprefix $(D512_RUNS_RTL)/,$(notdir $(D512_RTL))) $(D512_SRC)/model/tseq_model.sv \
-			$(3) $(D512_SRC)/tb/tseq_tb.sv; do \
+	@for file in $(addprefix $(D512_RUNS_RTL)/,$(notdir $(D512_RTL))) $(D512_RUNS_BENCH)/model/tseq_model.sv \
+			$(addprefix $(D512_RUNS_BENCH)/,$(3)) $(D512_RUNS_BENCH)/tb/tseq_tb.sv; do \
 		[ -f $$file ] || { echo "$(1): missing $$file" >&2; exit 1; }; \
 		realpath $$file; \
 	done > $(D512_RUNS_DIR)/$(1)/sources.f
@@ -36,18 +38,18 @@ d512-stuck-cell: $(D512_STUCK_SEEDS:%=d512-stuck-cell-%)
 d512-stuck-cell-% d512-scramble d512-gap: SIM_SRAMS = $(D512_SIM_SRAMS)
 
 d512-stuck-cell-%: d512-source
-	$(call d512_run,stuck-cell-$*,+test=stuck_cell +seed=$*,$(D512_SRC)/tb/tseq_sram_defect.sv)
+	$(call d512_run,stuck-cell-$*,+test=stuck_cell +seed=$*,tb/tseq_sram_defect.sv)
 
 d512-scramble: d512-source
-	$(call d512_run,scramble,+test=core_reset +seed=6,$(D512_SRC)/tb/tseq_sram_scramble.sv)
+	$(call d512_run,scramble,+test=core_reset +seed=6,tb/tseq_sram_scramble.sv)
 
 d512-gap: d512-source
 	$(call d512_run,gap,+test=gap +seed=14)
 
-# Bad inputs of the runs. Each edits the derivative's RTL file named in its
-# second line, and the run named in its third must fail with the text in
-# its first. The gap run's own case takes as long as that run, so it is
-# left out of d512-bench-cases and run by d512-gap-cases.
+# Bad inputs of the runs. Each edits the derivative's file named in its
+# second line, in rtl/, model/ or tb/, and the run named in its third must
+# fail with the text in its first. The gap run's own case takes as long as
+# that run, so it is left out of d512-bench-cases and run by d512-gap-cases.
 D512_GAP_CASES   := $(wildcard tests/cases/d512/bench_gap_*.sed)
 D512_BENCH_CASES := $(filter-out $(D512_GAP_CASES),$(wildcard tests/cases/d512/bench_*.sed))
 
@@ -61,15 +63,19 @@ d512-bench-cases: d512-source
 		expected=$$(sed -n '1s/^# fails: //p' $$edit); \
 		file=$$(sed -n '2s/^# edits: //p' $$edit); \
 		run=$$(sed -n '3s/^# runs: //p' $$edit); \
+		part=$$(basename $$(dirname $$file)); \
+		case $$part in rtl|model|tb) ;; \
+			*) echo "$$name: $$file is not in rtl/, model/ or tb/"; failed=1; continue ;; \
+		esac; \
 		folder=$(D512_BUILD)/bench_cases/$$name; \
-		rm -rf $$folder; mkdir -p $$folder/rtl; \
-		cp $(D512_SRC)/rtl/*.sv $$folder/rtl/; \
-		sed -f $$edit $$file > $$folder/rtl/$$(basename $$file) || { failed=1; continue; }; \
-		if cmp -s $$file $$folder/rtl/$$(basename $$file); then \
+		rm -rf $$folder; mkdir -p $$folder; \
+		cp -r $(D512_SRC)/rtl $(D512_SRC)/model $(D512_SRC)/tb $$folder/; \
+		sed -f $$edit $$file > $$folder/$$part/$$(basename $$file) || { failed=1; continue; }; \
+		if cmp -s $$file $$folder/$$part/$$(basename $$file); then \
 			echo "$$name: the edit leaves $$file unchanged"; failed=1; continue; \
 		fi; \
 		if $(MAKE) -f $(SIM_MAKEFILE) --no-print-directory d512-$$run D512_RUNS_RTL=$$folder/rtl \
-				D512_RUNS_DIR=$$folder > $$folder/make.log 2>&1; then \
+				D512_RUNS_BENCH=$$folder D512_RUNS_DIR=$$folder > $$folder/make.log 2>&1; then \
 			echo "$$name: d512-$$run passed on a bad input"; failed=1; \
 		elif grep -qF -- "$$expected" $$folder/$$run/sim.log; then \
 			echo "$$name: d512-$$run fails as it must ($$(cat $$folder/$$run/run_time.txt))"; \

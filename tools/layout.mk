@@ -40,7 +40,7 @@ $(BUILD)/detail_place/tseq.odb: flow/detail_place.tcl $(LAYOUT_SETTINGS) $(LAYOU
 	$(layout_stage)
 
 # The placed netlist and DEF come after setup repair
-$(BUILD)/place/tseq.odb: flow/repair_timing.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(BUILD)/detail_place/tseq.odb
+$(BUILD)/place/tseq.odb: flow/repair_timing.tcl flow/place_route_repair.tcl flow/route_settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(BUILD)/detail_place/tseq.odb
 	$(layout_stage)
 
 # Reports before and after setup repair, the first for the RTL's long paths
