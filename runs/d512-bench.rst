@@ -1,4 +1,4 @@
-Bench of the 512-group capture derivative (runs DF1 to DF4)
+Bench of the 512-group capture derivative (runs DF1 to DF6)
 ===========================================================
 
 The derivative's model and bench are release 1.1's with the changes in
@@ -45,7 +45,8 @@ Self-test cycle table                      selftest, seed 8              ring lo
                                                                          executed in 10,245 to 10,247 show testing, done
                                                                          while testing, then idle
 Good chip passes, 13 fail bits 0           selftest, seed 8              every self-test of the run
-Stuck cell above address 255               stuck_cell (outside)          one capture word, then the entry word; that
+Stuck cell in each of the 13 macros        stuck_cell (outside)          one macro at a time, a lane below address 256,
+                                                                         a capture or the entry word above 255; that
                                                                          macro's fail bit alone, passing runs before and
                                                                          after
 Core reset alone, mid-traffic              core_reset, seed 6            in acquisition with the buffer wrapped (700
@@ -117,10 +118,10 @@ Runs outside sign-off
 
 Sign-off's design check refuses a bind into the kit's SRAM model in the
 bench (bench/inside). The stuck cell is therefore in tb/tseq_sram_defect.sv,
-bound into the 512-word masters only for that run, and ``+test=stuck_cell``
-fails unless it is bound. The run finds the capture word's macro by the
-word that a whole buffer of groups leaves at the chosen address, and sets
-the cell again at every falling edge. tb/tseq_sram_scramble.sv now binds
+bound into all three masters only for that run, and ``+test=stuck_cell``
+fails unless all 13 macros carry it. The run finds each macro by a word
+that only it holds at the chosen address, and sets the cell again at every
+falling edge. tb/tseq_sram_scramble.sv now binds
 once per master with its own shape: bound into models of several sizes, the
 simulator keeps one shape, and release 1.1's file crashed the core reset
 run on the derivative.
@@ -129,16 +130,18 @@ The rules in tools/d512_tests.mk run these cases in the simulator on
 build/d512/src/rtl, four-state from X with the kit's cell and SRAM models,
 each in its own folder under build/d512/bench_runs. A run passes only on
 exit 0 with the line BENCH PASS, and fails where an input is missing. Each
-run has a bad input in tests/cases/d512, an edit of one RTL file that names
-the run that must fail on it and the text that the run must report.
+run has a bad input in tests/cases/d512, an edit of one RTL or bench file
+that names the run that must fail on it and the text that the run must
+report.
 
 ===================  ========================================  ===========================================
 Target               Run                                       Bad input
 ===================  ========================================  ===========================================
 ``d512-stuck-cell``  stuck_cell, seeds 8, 21 and 33, with      capture compares masked at addresses 256
-                     tb/tseq_sram_defect.sv                    to 511 (seed 8)
+                     tb/tseq_sram_defect.sv                    to 511, lane compares off (seed 8)
 ``d512-scramble``    core_reset, seed 6, with                  a request up in the core's first cycle
-                     tb/tseq_sram_scramble.sv                  after a reset is run as usual
+                     tb/tseq_sram_scramble.sv                  after a reset is run as usual, the
+                                                               scramble's words written back unchanged
 ``d512-gap``         gap, seed 14                              no marker past the delta range
 ===================  ========================================  ===========================================
 
@@ -234,15 +237,112 @@ thread count other than the pinned one gives another layout, so ``make
 d512-place`` must have built the netlist. In run DF4 (netlist md5
 a968ec54...) all eight cases failed with their text, in 68 s together.
 
+Self-test faults and the scramble's bad input (runs DF5 and DF6)
+----------------------------------------------------------------
+
+Run DF4 set fail bits 9, 10 and 12 only, and never a lane's. The stuck_cell
+run now plants a stuck cell in each of the 13 macros in turn, in the order
+of the fail bits, and expects that macro's fail bit alone, with a good
+self-test before the first and after the last. A lane's cell is at a random
+address below 255, found by a random map word written there, and a capture
+or entry word's cell at a random address above 255, found by the word that
+a whole buffer of groups leaves there. All macros are found before the first
+self-test with a defect, because every self-test leaves the same words in
+all of them. tb/tseq_sram_defect.sv is bound into the 256-word lane master
+as well, with its own shape.
+
+Sign-off's bench cannot hold such a fault. Its design check refuses a
+bench that reaches inside dut, a force or a deposit on a macro's array
+reaches inside as a bind does, and the kit's SRAM model has no fault of its
+own. With good macros, a design whose capture compares are masked above
+address 255 looks like a good one at the ports. To show the gap once, a
+scratch configuration and design file (build/df5/badrtl, not committed)
+pointed sign-off at a copy of the RTL with the edit of
+tests/cases/d512/bench_stuck_cell_words_masked.sed, and the bench group
+passed on it (build/signoff/df5-badrtl)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  bench        16 of 16 items passed, 51 s
+  SIGNOFF PARTIAL tseq-d512 (not signed off): 3 passed; not run: coverage, ...
+
+Sign-off counts the stuck_cell run instead, through a planted fault of its
+own (``[[fault]]`` in signoff/tseq-d512.toml): its faults check builds a
+copy of the project, masks the capture compares there with the same edit,
+and requires ``make d512-stuck-cell-8`` to pass on a clean copy and to fail
+on the masked one with the entry word's fail bit missing. Run DF6
+(``signoff run signoff/tseq-d512.toml --only faults -j 2``) passed it in
+21 s: the clean copy's run passed in 4.9 s and the masked one failed with
+``self-test fail bits 0000000000000, expected 1000000000000``. The first
+try of DF6 expected the text for word 0's bit, which the command's log did
+not keep, and failed. ``make function-d512``, which CI runs, now includes
+the faults check.
+
+A bad input may now edit a file in model/ or tb/ as well as in rtl/.
+``d512-bench-cases`` copies all three folders and hands them to the run
+through D512_RUNS_RTL and D512_RUNS_BENCH. The scramble's own bad input,
+tests/cases/d512/bench_scramble_no_writes.sed, writes every word of a macro
+back unchanged. The core_reset run without the scramble does not read the
+file, so it cannot be affected. The other new bad input,
+tests/cases/d512/bench_stuck_cell_lanes_unchecked.sed, turns the lanes'
+compares off, which a good chip's self-test cannot show.
+
+No RTL edit was found that passes the plain core_reset run and fails only
+with the scramble. The model forgets every map word at a core reset, and
+every word that the run checks afterwards was written after the reset, so
+such an edit would have to drop a write whose data equal the word from
+before the reset. The one candidate tried, a request up in the core's first
+cycle executed though answered with error, fails both runs alike (START
+reads 6, expected 0).
+
+Run DF5 was on the working tree of commit 83fc4b2, one simulation at a time.
+``make d512-bench-extra THREADS=3`` passed in 56 s. ``make function-d512``,
+pinned to three cores, passed in 51 s with 18.9 s of simulation in the
+twelve runs (23.9 s in DF3).
+
+==========================================  ===================================================  ======
+Run                                         Result                                               Time
+==========================================  ===================================================  ======
+stuck_cell, seed 8                          BENCH PASS, fail bits 0 to 12 each alone, 163,238    3.9 s
+                                            cycles
+stuck_cell, seed 21                         BENCH PASS, fail bits 0 to 12 each alone             5.1 s
+stuck_cell, seed 33                         BENCH PASS, fail bits 0 to 12 each alone             4.9 s
+core_reset, seed 6, with the scramble       BENCH PASS                                           9.5 s
+First-cycle request, scramble run           fails as it must, no request was met by the core     10.0 s
+                                            reset
+Scramble writes back unchanged              fails as it must, map word kept through a core       10.9 s
+                                            reset
+Lane compares off, stuck_cell seed 8        fails as it must, fail bits 0, expected bit 0        3.9 s
+Compares masked, stuck_cell seed 8          fails as it must, fail bits 0, expected bit 8        4.2 s
+==========================================  ===================================================  ======
+
+``signoff run signoff/tseq-d512.toml --only lock,design,bench,coverage,mutants
+-j 3`` (build/signoff/df5-mut) passed every group in 8 min 45 s:
+
+========  =============================  ==========  ================  ================  ==============  ========
+Run       Output folder                  Bench runs  Lines             Branches          Mutants         Control
+========  =============================  ==========  ================  ================  ==============  ========
+DF5       build/signoff/df5-mut          12 of 12    97.01% (648/668)  96.09% (295/307)  26 of 30 (87%)  20 of 20
+========  =============================  ==========  ================  ================  ==============  ========
+
+The survivors are again mutants 3, 8, 10 and 19, with the reasons given
+under Sign-off runs, and 14 mutants were set aside by rule. The twelve runs
+took 21.4 s of simulation in that run.
+
 Failed or unchecked
 -------------------
 
-Sign-off's selftest run passes with the capture compares masked above
-address 255, so only the stuck_cell run and the netlist bench tell such a
-design apart. The lanes' enables and the order of the self-test's addresses
-are checked only at the macro pins of a netlist. The stalls at indexes 255,
-256, 511 and 0 and the new reset cases rely on release 1.1's link and reset
-checks and were given no bad input of their own. The four netlist edits of
-tests/cases/d512 now match the placed netlist's format and were not run on
-the synthesis netlist again. tests/marker and tests/timestamp take release
-1.0's file list and were not run on the derivative. No RTL fault was found.
+Sign-off's bench passes with the capture compares masked above address 255
+(run DF5): no run of its bench plants a fault in a macro. Sign-off tells
+such a design apart only through its faults check, which runs the
+stuck_cell run (DF6), and the netlist bench does as well. Sign-off's
+bench was not run on the lanes' edit. The lanes' enables and the order of
+the self-test's addresses are checked only at the macro pins of a netlist.
+The stalls at indexes 255, 256, 511 and 0 and the new reset cases rely on
+release 1.1's link and reset checks and were given no bad input of their
+own. The four netlist edits of tests/cases/d512 now match the placed
+netlist's format and were not run on the synthesis netlist again.
+tests/marker and tests/timestamp take release 1.0's file list and were not
+run on the derivative. In run DF5 the gap run and its bad input, the netlist
+self-test bench, the bench on the synthesis netlist and sign-off's gatesim
+were not run again. No RTL fault was found.
