@@ -33,6 +33,23 @@ tseq-156,setup_slack_ns,0.090174
 tseq-156,synth_cells,33345
 tseq-156,timed_endpoints,52360
 tseq-156,wire_length_um,5.55897e+06
+tseq-d512,bench_acquisition_end_ns,90174
+tseq-d512,bench_acquisition_start_ns,55174
+tseq-d512,bench_groups_per_cycle,1
+tseq-d512,bench_trigger_latency_cycles,8
+tseq-d512,cell_area_um2,929940
+tseq-d512,core_area_um2,3.50226e+06
+tseq-d512,die_area_um2,3.60561e+06
+tseq-d512,excepted_endpoints,680
+tseq-d512,exceptions,19
+tseq-d512,hold_slack_ns,0.074228
+tseq-d512,max_delays_ns,7
+tseq-d512,period_ns,7
+tseq-d512,power_mw,212.504
+tseq-d512,setup_slack_ns,0.089296
+tseq-d512,synth_cells,33098
+tseq-d512,timed_endpoints,54233
+tseq-d512,wire_length_um,4.98851e+06
 tseq-eco1,bench_acquisition_end_ns,90174
 tseq-eco1,bench_acquisition_start_ns,55174
 tseq-eco1,bench_groups_per_cycle,1
