@@ -165,3 +165,22 @@ d512-power-corners:
 		signoff run signoff/tseq-d512-power.toml --only power,ir -j 4 \
 			-D power_corner=$$c --out build/signoff/d512-power-$$c || exit 1; \
 	done
+
+.PHONY: d512-sram-clocks-corners
+
+# Each SRAM's clock arrival against the registers' mean at every corner, on
+# the layout and parasitics of the derivative's last sign-off run, one
+# session for each corner. OpenROAD reads the database that sign-off
+# wrote, which is of its own schema.
+D512_CLOCKS_DIR := $(D512_BUILD)/sram_clocks
+
+d512-sram-clocks-corners:
+	@mkdir -p $(D512_CLOCKS_DIR)
+	for c in $(VIEW_CORNERS); do \
+		CLOCKS_CORNER=$$c CLOCKS_SIGNOFF=$(D512_SIGNOFF) CLOCKS_DIR=$(D512_CLOCKS_DIR) \
+			BUILD=$(D512_BUILD) GRADE_SETTINGS=$(D512_SETTINGS_FILE) \
+			$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/sram_clocks_corner.tcl \
+			> $(D512_CLOCKS_DIR)/$$c.log 2>&1 \
+			|| { tail -20 $(D512_CLOCKS_DIR)/$$c.log; exit 1; }; \
+		grep -h '^sram_clocks:' $(D512_CLOCKS_DIR)/$$c.log; \
+	done
