@@ -216,7 +216,7 @@ Review of the 512-group capture derivative
 A review of the derivative's reads, floorplan, self-test, power and register
 fields against the macros' Liberty and LEF, given the requirements, the plan
 with its derivative section and the earlier findings, found three faults.
-Runs are those of runs/d512.rst.
+Runs are those of runs/d512.rst and runs/d512-closure.rst.
 
 .. list-table::
    :header-rows: 1
@@ -235,14 +235,18 @@ Runs are those of runs/d512.rst.
        read the same pins.
      - serious
      - The read and compare register is a bare flop on ``A_DOUT`` behind
-       its own clock gate, with the backlog in a register of its own; the
-       five capture clocks are planned 1.0 ns early, modelled as a latency
-       at placement and taken from an earlier net of their branch after
-       the tree (flow/d512_clocks.tcl), and the read registers' clock gate
-       takes a delay cell for any shortfall; each SRAM's read and input
-       slack and clock arrival are reported after the tree.
-     - DT1 (flow/sram_clocks.tcl after the tree); DW1 (sign-off's timing
-       of the routed layout)
+       its own clock gate, with the backlog in a register of its own. The
+       five capture clocks are planned 0.8 ns ahead of the registers'
+       mean and the read registers' clock gate 0.4 ns behind it, modelled
+       as latencies at placement; the capture macros leave the tree and
+       get a branch of their own from the clock port after it
+       (flow/d512_clocks.tcl; the first pass took an earlier net of their
+       branch, planned 1.0 ns early); each SRAM's read and input slack and
+       clock arrival are reported after the tree.
+     - DT1 (flow/sram_clocks.tcl after the tree); DT5 (every capture macro
+       within 0.12 ns of its plan at the tree, reads +0.15 ns or more);
+       DW3 (sign-off's timing of the routed layout; DK1: reads +0.17 to
+       +0.39 ns at slow)
    * - D2
      - The taller column moves the lanes 105 to 189 um north of the
        slices, which would cost release 1.0's worst path about 0.3 ns.

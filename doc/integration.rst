@@ -125,6 +125,156 @@ ring_clk  fast_1p32V_m40C  0.738 ns     0.887 ns        -0.149 ns
   PC1); at the fast corner 281.6 mW, 1.09% and 1.16% (run PC2); at most
   1.45% at 1.25 times the power (runs/power-corners.rst).
 
+The 512-group derivative
+------------------------
+
+The derivative keeps 512 groups in its capture buffer (interface.rst,
+Derivative with a 512-group capture buffer) and is its own hard block, on
+an outline of its own. ``make d512-layout d512-views`` builds its filled
+GDS, build/d512/final/tseq.gds, and its views in build/d512/views. The
+figures of this section come from run DW3, ``make signoff-d512`` of commit
+739e9ff (SIGNOFF PASS), from DK1 (each SRAM's clock at every corner on
+DW3's parasitics) and DPC1 and DPC2 (power and drop at slow and fast);
+DV2 read the views back against DW3 (runs/d512-closure.rst). It has not
+been built in a release run yet.
+
+What differs from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Outline: a die of 1,550.40 x 2,325.60 um (3.606 mm2) with a core of
+  1,526.40 x 2,294.46 um at (12.00, 15.12) um, against 1,471.68 x
+  2,207.52 um. The same layers are used and obstructed, and the block is
+  placed in orientation N as release 1.1.
+- Pins: the same ports, each edge in release 1.0's order, spread over the
+  longer edges (below); the LEF is the derivative's own.
+- Taps: five VDD and five VSS TopMetal2 tabs, 12 um wide and 8 um deep, on
+  each of the north and south edges, 155.04 um apart (release 1.1: 147.18
+  um), at the same x on both edges:
+
+  =====  ===================================================
+  Net    Tap centres, x (um)
+  =====  ===================================================
+  VDD    77.52, 387.60, 697.68, 1,007.76, 1,317.84
+  VSS    232.56, 542.64, 852.72, 1,162.80, 1,472.88
+  =====  ===================================================
+
+- Function at the ports: the ID's depth field reads 512, STATUS carries a
+  10-bit entry count and a 9-bit trigger entry, a drain gives up to 512
+  entries, and the self-test runs 10,247 cycles (interface.rst). Link,
+  ring, trigger and sample ports keep their timing budgets.
+- Power and drop, below; the clock tree and its insertion, below.
+
+Pins
+~~~~
+
+=====================  ==============================  ========  ====  ======================  ===============
+Edge                   Ports, in order                 Layer     Pins  Span (DW3)              Pitch (DW3)
+=====================  ==============================  ========  ====  ======================  ===============
+west, south to north   as release 1.0                  Metal3    259   35.28 to 2,289.42 um    8.40 to 8.82 um
+east, south to north   as release 1.0                  Metal3    290   226.38 to 1,162.98 um   2.94 to 3.36 um
+north, west to east    as release 1.0                  Metal2    42    1,109.76 to 1,518.24    9.60 to 10.08
+                                                                       um                      um
+south, west to east    as release 1.0                  Metal2    34    32.16 to 1,069.92 um    31.20 to 31.68
+                                                                                               um
+=====================  ==============================  ========  ====  ======================  ===============
+
+``clk`` is at y = 1,162.56 um on the west edge, between ``smp_valid``
+(1,153.74 um) and ``rst_n`` (1,170.96 um), and ``ring_clk`` at x =
+1,149.60 um on the north edge. Positions are pin centres from the die's
+south-west corner.
+
+Supply and drop
+~~~~~~~~~~~~~~~
+
+Sign-off's drop at the workload's power, with ideal supplies at the ten
+taps of each net (limit 1.6%, the specification's 2% at 1.25 times the
+power):
+
+===============  ================  ================  ================  ==========
+Corner           Workload power    VDD               VSS               Run
+===============  ================  ================  ================  ==========
+typ_1p20V_25C    212.5 mW          1.02% (12.2 mV)   1.16% (13.9 mV)   DW3
+slow_1p08V_125C  176.1 mW          1.05% (11.3 mV)   1.18% (12.8 mV)   DPC1
+fast_1p32V_m40C  269.1 mW          1.06% (13.9 mV)   1.20% (15.8 mV)   DPC2
+===============  ================  ================  ================  ==========
+
+At 1.25 times the power the worst is 1.50% (VSS, fast). The worst points
+are VDD at (635.3, 1,161.0) um and VSS at (22.0, 793.6) um. Of the
+212.5 mW the 13 macros take 111.4 mW (release 1.1's 100.8 mW), the clock
+network 19.6 mW, the registers 63.4 mW and the logic 18.2 mW. The chip's
+grid up to the taps adds its drop to these.
+
+Clocks
+~~~~~~
+
+The port budgets count from the mean arrival at the block's registers, as
+for release 1.1, so the chip balances ``clk`` and ``ring_clk`` to these
+means (sign-off's clocks check, DW3):
+
+========  ===============  ========  ==================  ==============
+Clock     Corner           Mean      Port registers      Release 1.1
+                                     within              mean
+========  ===============  ========  ==================  ==============
+clk       slow_1p08V_125C  2.112 ns  0.144 ns            2.022 ns
+clk       typ_1p20V_25C    1.349 ns  0.085 ns            1.280 ns
+clk       fast_1p32V_m40C  0.910 ns  0.049 ns            0.855 ns
+ring_clk  slow_1p08V_125C  2.053 ns  0.080 ns            1.981 ns
+ring_clk  typ_1p20V_25C    1.314 ns  0.063 ns            1.285 ns
+ring_clk  fast_1p32V_m40C  0.899 ns  0.054 ns            0.887 ns
+========  ===============  ========  ==================  ==============
+
+The derivative's ``clk`` comes 0.090 ns (slow), 0.069 ns (typical) and
+0.055 ns (fast) later than release 1.1's, so a chip built for release 1.1
+balances again for it. Inside the block, the five capture macros take
+their clock from a branch of their own that starts beside the ``clk`` pin,
+planned 0.8 ns ahead of the registers' mean at the slow corner (doc/spec.rst,
+Derivative); the ``clk`` pin drives the tree's first buffer and the
+branch's. The branch is inside the block and the chip sees only the
+registers' mean; for the record (DK1):
+
+========================  ===================  ===================  ===================
+SRAMs                     Slow                 Typical              Fast
+========================  ===================  ===================  ===================
+capture words 0 and 1     -0.762, -0.760 ns    -0.503, -0.502 ns    -0.350, -0.349 ns
+capture words 2 and 3     -0.568, -0.570 ns    -0.339, -0.340 ns    -0.212, -0.213 ns
+entry word                -0.659 ns            -0.410 ns            -0.272 ns
+map lanes 0 to 7          -0.071 to +0.154 ns  -0.037 to +0.132 ns  -0.019 to +0.115 ns
+========================  ===================  ===================  ===================
+
+(offsets of each macro's clock from the registers' mean.)
+
+Port slacks
+~~~~~~~~~~~
+
+Sign-off's worst slack of each port group with release 1.0's budgets
+outside, read back from the views (DV2, ``make d512-views-check``; ns):
+
+=====================  ==============  ==============  ==============  ==============
+Ports                  Setup, slow     Hold, slow      Hold, typical   Hold, fast
+=====================  ==============  ==============  ==============  ==============
+``smp_*`` (inputs)     +0.651          +0.261          +0.140          +0.074
+``cap_ready``          +0.947          +0.592          +0.340          +0.195
+``cap_data``,          +1.853          +0.922          +0.539          +0.332
+``cap_valid``
+``trig_*``             +1.045          +1.273          +0.730          +0.442
+``ring_in_*``          +13.847         +0.588          +0.320          +0.175
+``ring_out_*``         +22.304         +0.416          +0.218          +0.116
+``rst_n``              +5.161          untimed         untimed         untimed
+=====================  ==============  ==============  ==============  ==============
+
+Views
+~~~~~
+
+build/d512/views holds the LEF (tseq.lef: 625 signal pins and 20 supply
+pin shapes), Liberty and SPEF at each corner (each Liberty written in a
+session of its own, so that the fast view carries only fast delays), the
+netlists (tseq.v, tseq_pg.v with supplies) and the SDC of each mode
+(tseq_func.sdc, tseq_shift.sdc, tseq_bist.sdc, and tseq_func_model.sdc for
+timing with the Liberty model). DV2 read them back against DW3's sign-off:
+57 timing figures in 3 corners, and the GDS's outline, extent and 645 pin
+rectangles. Test, resets and the ring are release 1.1's (Resets and Test,
+below), with the self-test's length from interface.rst.
+
 Outline and pins
 ----------------
 
@@ -606,3 +756,8 @@ Known limits and open items
 - With four spare groups taken by ECO 1, a cell near (1,036, 1,117) um is
   199.8 um from the nearest whole group, beyond the 150 um that release 1.0
   met. The other cells of those groups are still free.
+- The 512-group derivative is signed off (DW3) but not released: it has
+  not been built by a release run in a fresh clone, and the kit's extra
+  DRC rules on its signed-off GDS are recorded in runs/d512-closure.rst
+  (they ran clean on its first pass's layout, run DX2). Its setup margin
+  is +0.087 ns at slow, on the register block's STATUS read.

@@ -450,34 +450,43 @@ read register is therefore a bare flop on ``A_DOUT`` (its D pin takes the
 macro output with no gate in front), clocked through its own clock gate,
 and the same register is the self-test's compare register. The acquisition
 backlog, which release 1.1 kept in that register, has one of its own. The
-five capture macros' clocks are planned 1.0 ns early:
+read gets 1.2 ns more than from a balanced clock: the five capture macros'
+clocks are planned 0.8 ns ahead of the registers' mean and the read
+registers' clock gate 0.4 ns behind it, which keeps the capture macros'
+inputs, the entry word's the shortest, near the reads' margin:
 
 ===========================  ================================================  =======================
 Path                         Budget at the slow corner, 7.0 ns                 Release 1.1
 ===========================  ================================================  =======================
-capture read into its        7.0 - 6.48 x 1.05 - 0.2 + 1.0 = 1.0 ns for the    7.0 - 5.22 x 1.05 - 0.2
+capture read into its        7.0 - 6.48 x 1.05 - 0.2 + 1.2 = 1.2 ns for the    7.0 - 5.22 x 1.05 - 0.2
 register                     scan flop's setup (0.32 to 0.35 ns), its wire     = 1.32 ns, balanced
-                             and the early branch's skew and OCV               clock
-capture macro inputs         launched in the channels, captured 1.0 ns early;  balanced clock
+                             and the branches' skew and OCV                    clock
+capture macro inputs         launched in the channels, captured 0.8 ns early;  balanced clock
 (address, data, enables,     the input hold times (0.85 ns on ``A_ADDR``,
 BIST port)                   1.05 ns on ``A_DIN``) grow easier
+read registers to the link   launched 0.4 ns late into ``cap_data``'s and the  balanced clock
+and the drain                drain's registers, which keep several ns
 map lane read into ``MAPQ``  1.32 ns, balanced clock (rule S1: a lane's         1.32 ns
                              clock is never taken early for its read)
 ===========================  ================================================  =======================
 
-Before the tree, placement and its repair see the offset as a latency of
--1.0 ns on the capture macros' clock pins (constraints/tseq_d512_place.sdc).
-After the tree, flow/d512_clocks.tcl finds the capture macros by hierarchy
-name and walks up each one's branch to the first net whose arrival lies
-1.25 ns before the pins' (1.0 ns and 0.25 ns for a buffer and its wire),
-passing over nets behind an odd number of inverters, and moves the pins
-onto it through a buffer beside them. Where a branch gives less than the
-plan, the read registers' clock gate takes a delay cell for the shortfall,
-since what they launch goes to the link and the drain with several ns to
-spare. flow/sram_clocks.tcl reports each SRAM's clock arrival, its offset
-from the registers' mean, its input slack and its read slack; the clock
-paths carry the constraints' 5% derates, so the part of an early branch
-that no register shares is timed with its own spread.
+Before the tree, placement and its repair see the offsets as latencies of
+-0.8 ns on the capture macros' clock pins and +0.4 ns on the read
+registers' (constraints/tseq_d512_place.sdc). The capture macros' clock
+pins leave clk before the tree is built, so that the tree neither balances
+them nor carries their load, and after it flow/d512_clocks.tcl gives them
+a branch of their own from the clock port: a buffer beside the port, one
+every 1,000 um towards the macros, a trunk buffer among them and a buffer
+beside each macro's pins, with delay cells behind the first buffer until
+the branch's mean arrival lies within 0.05 ns of the plan. The read
+registers' clock gate takes a delay cell for its 0.4 ns, and for any part
+of the plan that the branch could not give. The SRAM balancing leaves the
+planned macros alone. flow/sram_clocks.tcl reports each SRAM's clock
+arrival, its offset from the registers' mean, its input slack and its read
+slack; the clock paths carry the constraints' 5% derates, so the part of a
+branch that no register shares is timed with its own spread. The first
+pass took the branch from a net of the tree instead, whose load delayed
+the lanes below it (runs/d512-closure.rst).
 
 Floorplan
 ~~~~~~~~~
@@ -485,15 +494,16 @@ Floorplan
 The macros take 4 x 150,102 + 79,720 + 8 x 93,181 = 1,425,574 um2 (release
 1.0: 1,167,655). The outline follows the release's rule: with a placed cell
 area A, the core area is A / 0.46 + 1.426 mm2 at 3:2 with 12 um margins,
-in whole rows and sites. Until the derivative's RTL freeze the outline is
-planned for A = 915,000 um2 (release 1.1's 910,631 um2 and the backlog
-register): a die of 1,532.16 x 2,298.24 um (3.521 mm2) and a core of
-1,508.16 x 2,268.00 um.
+in whole rows and sites. It is fixed from the area measured at the RTL
+freeze, A = 951,852 um2 (RTL freeze, below): a die of 1,550.40 x
+2,325.60 um (3.606 mm2) and a core of 1,526.40 x 2,294.46 um. The first
+pass was laid out on a die of 1,532.16 x 2,298.24 um planned for
+915,000 um2.
 
 The column keeps the release's order and pairing, capture words 0 to 3 at
 the south end and then lanes 0 to 7, and is now 1,715.6 um of macros. With
 five gaps of 15 um and the column at least 40 um shorter than the core, the
-six channels share 437 um. Each channel is sized from what it holds: the
+six channels share 461 um. Each channel is sized from what it holds: the
 cells on its two macros' signal pins, traced back through two levels of
 logic on the inputs (a capture channel: the read registers and the write
 data and address registers of two words; a lane channel: both lanes'
@@ -506,25 +516,28 @@ those areas, no channel under 60 um or over 100 um:
 Channel                      Width       Cells need
 ===========================  ==========  ==============
 capture words 0 and 1        100 um      61.8 um
-capture words 2 and 3        84 um       51.4 um
-lanes 0 and 1                64 um       39.3 um
-lanes 2 and 3                63 um       38.7 um
-lanes 4 and 5                62 um       38.5 um
-lanes 6 and 7                62 um       38.4 um
+capture words 2 and 3        90 um       51.4 um
+lanes 0 and 1                69 um       39.3 um
+lanes 2 and 3                68 um       38.7 um
+lanes 4 and 5                67 um       38.5 um
+lanes 6 and 7                67 um       38.4 um
 ===========================  ==========  ==============
 
-The die is 60 um wider than release 1.0's, and the width goes to the west
-strip (286.56 um against 210 um), not the spine (437 um). With the
+The die is 78 um wider than release 1.0's, and the width goes to the west
+strip (293.28 um against 210 um), not the spine (449 um). With the
 release's strip the placement's congestion estimate found 8,771 tracks of
 vertical overflow in the strip, where the slices' event codes run north to
-the lanes, against 957 in a 514 um spine; at 295 um it found 2,006 and at
-286.56 um 1,631 (placement trials DP1 to DP6, runs/d512.rst). The strip
-stops at 286.56 um so that both edges of the column keep over 11 um from
-the TopMetal1 straps: at 295 um the power grid ran the SRAMs' Metal5
-straps past the east halo to a strap's centre and into the rows' via
-stacks. The 512x32 entry macro, now 191.34 um tall, stays at the south end
-of the spine with its pins facing north, and the 10.5 um of rows left
-between it and the column are blocked, since no spare group fits there.
+the lanes, against 957 in a 514 um spine (placement trials DP1 to DP6,
+runs/d512.rst). Both edges of the column keep clear of the TopMetal1
+straps' centres, which stand every 51.68 um from x = 77.52 um by the taps'
+rule: in the first pass an edge 6.8 um from one drew the SRAMs' Metal5
+straps past the halo into the rows' via stacks. The macros are 784.48 um
+wide, 9.28 um more than fifteen strap spacings, so at 293.28 um both edges
+keep 21 um or more, the most that the spacing allows, and
+flow/d512_column.tcl stops under 11 um. The 512x32 entry macro, now
+191.34 um tall, stays at the south end of the spine with its pins facing
+north, and the 22.0 um of rows left between it and the column are blocked,
+since no spare group fits there.
 
 Flow
 ~~~~
@@ -534,7 +547,12 @@ addresses, and release 1.0's worst path charged its wires at about 2.3 ns
 per mm. The derivative's flow therefore starts from the 156.25 MHz grade's
 settings: placement repair aiming 1.2 ns past zero, 0.6 ns at the tree and
 on the global routes, repair to the 0.05 ns margin on the extracted wires
-and a timing ECO on the routed database. The event-code paths were judged
+and a timing ECO on the routed database. Placement repairs once more on
+global routes, since its estimate takes the nets between two channels
+straight across the macros, and both there and at the routing stage a
+second round takes the nets that the incremental route after the first
+moved. The clock nets above the leaves run on Metal4 and Metal5. The
+event-code paths were judged
 at placement with scan flops, clock gates, OCV and uncertainty, and the
 capture clocks' planned offset as the only modelled skew: the worst setup
 slack there was +0.708 ns, on a capture read, so the column kept its order
@@ -561,9 +579,10 @@ its final layout, 47.7% of the core planned for 915,000 um2. At 46% and
 3:2 with 12 um margins, in whole rows and sites (flow/floorplan.tcl with
 that area), the measured area gives a core of 1,526.40 x 2,294.46 um and a
 die of 1,550.40 x 2,325.60 um, 3,605,610 um2, with channels of 77 um on
-average. That outline joins the derivative's limits. After the freeze an
-RTL change needs a reason from a timing report, a review or a failing
-test, as for the releases.
+average. That outline is in the derivative's limits as the goal
+``die_area_um2`` at most 3,606,000. After the freeze an RTL change needs a
+reason from a timing report, a review or a failing test, as for the
+releases.
 
 Hand-off
 --------

@@ -8,8 +8,8 @@ standard-cell area without the macros. Records: synthesis-size.rst,
 placement-timing.rst, first-signoff.rst, second-signoff.rst, extra-drc.rst,
 views-read.rst, clean-rebuild.rst, release.rst, eco1.rst, grade156.rst
 (the 156.25 MHz grade, whose setup is timed at 6.4 ns),
-power-corners.rst, bench-edges.rst, and d512.rst and d512-bench.rst (the
-512-group derivative). From W2 on, overflow is that after
+power-corners.rst, bench-edges.rst, and d512.rst, d512-closure.rst and
+d512-bench.rst (the 512-group derivative). From W2 on, overflow is that after
 the global route's repair, and runs/signoff.csv holds
 the figures that the last whole run recorded.
 
@@ -90,6 +90,23 @@ C4   65813ff  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14    
 C5   4ab786a  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
 DV1  8ad2f9b  d512: views read back, DW2  \-         \-        \-         \-        \-   \-
 DX1  4905441  d512: extra DRC, stopped     \-         \-        \-         \-        \-   \-
+DX2  83fc4b2  d512: extra DRC, DW2         \-         \-        \-         \-        0    \-
+DP8  77eac2e  d512: place, frozen outline  +0.71 ns   0         \-         11,558    \-   846,419 um2
+DP9  \-       d512: place, routes repair   -0.340 ns  -0.6 ns   \-         \-         \-   \-
+DP10 \-       d512: place, second round    +0.701 ns  0         \-         7,148     \-   844,551 um2
+DT4  \-       d512: tree of DP10           +0.144 ns  0         +0.038 ns  \-         \-   \-
+DP11 a216431  d512: place, offsets 0.8/0.4 +0.048 ns  0         \-         8,161     \-   840,183 um2
+DT5  a216431  d512: tree of DP11           +0.150 ns  0         +0.032 ns  \-         \-   \-
+DG4  a216431  d512: global route of DP11   +0.043 ns  0         +0.068 ns  29        \-   \-
+DR4  a216431  d512: detailed route, DP11   +0.057 ns  0         +0.074 ns  \-         0    \-
+DF5  83fc4b2  d512: bench, 13 fail bits    \-         \-        \-         \-        \-   \-
+DF6  739e9ff  d512: planted fault, faults  \-         \-        \-         \-        \-   \-
+DW3  739e9ff  d512: sign-off, recorded     +0.089 ns  0         +0.074 ns  29        0    929,940 um2
+DL1  6dd05bb  d512: worst paths, DW3       +0.087 ns  \-        +0.074 ns  \-         \-   \-
+DK1  3857114  d512: SRAM clocks, DW3       \-         \-        \-         \-        \-   \-
+DPC1 6dd05bb  d512: power, drop, slow      \-         \-        \-         \-        \-   \-
+DPC2 6dd05bb  d512: power, drop, fast      \-         \-        \-         \-        \-   \-
+DV2  6dd05bb  d512: views read back, DW3   \-         \-        \-         \-        \-   \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -193,4 +210,20 @@ merge the build's SRAM masters): 9 of 9 equal. DV1 built the derivative's
 hand-off views of DW2's layout and read them back against DW2's sign-off
 run (``make d512-views d512-views-check``, d512.rst). DX1 ran the kit's
 extra DRC rules on DW2's layout and was stopped unfinished after 93
-minutes.
+minutes; DX2 ran them again on that layout at ``-j 4`` to the end, 862
+rules and density with no marker in 3,587 s.
+
+DP8 to DW3 are the derivative's closure on its frozen outline
+(d512-closure.rst). DP8 is the placement on the new outline with its
+strip of 293.28 um; from DP9 on the placement repairs again on global
+routes, and its WNS and TNS are those on the placement's global routes
+after that repair. DP9, DP10 and DT4 ran on working trees between 77eac2e
+and a216431, which holds DP11's settings. DW3 is ``make signoff-d512
+SIGNOFF_FLAGS=--record`` of 739e9ff: SIGNOFF PASS with 30 checks and the
+figures recorded. DF5 is the bench with a stuck cell in each macro,
+``--only lock,design,bench,coverage,mutants`` on 83fc4b2's working tree
+(d512-bench.rst), and DF6 sign-off's faults check of the planted fault
+above address 255. DL1 and DK1 timed DW3's layout on its sign-off
+parasitics (worst paths; SRAM clocks and slacks at each corner), DPC1 and
+DPC2 ran sign-off's power and drop checks at slow and fast, and DV2 read
+DW3's views back.
