@@ -135,8 +135,9 @@ GDS, build/d512/final/tseq.gds, and its views in build/d512/views. The
 figures of this section come from run DW3, ``make signoff-d512`` of commit
 739e9ff (SIGNOFF PASS), from DK1 (each SRAM's clock at every corner on
 DW3's parasitics) and DPC1 and DPC2 (power and drop at slow and fast);
-DV2 read the views back against DW3 (runs/d512-closure.rst). It has not
-been built in a release run yet.
+DV2 read the views back against DW3, and the kit's extra DRC rules ran
+clean on its GDS (DX3; runs/d512-closure.rst). It has not been built in a
+release run yet.
 
 What differs from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -757,7 +758,6 @@ Known limits and open items
   199.8 um from the nearest whole group, beyond the 150 um that release 1.0
   met. The other cells of those groups are still free.
 - The 512-group derivative is signed off (DW3) but not released: it has
-  not been built by a release run in a fresh clone, and the kit's extra
-  DRC rules on its signed-off GDS are recorded in runs/d512-closure.rst
-  (they ran clean on its first pass's layout, run DX2). Its setup margin
-  is +0.087 ns at slow, on the register block's STATUS read.
+  not been built by a release run in a fresh clone. The kit's extra DRC
+  rules ran clean on its signed-off GDS (run DX3). Its setup margin is
+  +0.087 ns at slow, on the register block's STATUS read.

@@ -107,6 +107,7 @@ DK1  3857114  d512: SRAM clocks, DW3       \-         \-        \-         \-   
 DPC1 6dd05bb  d512: power, drop, slow      \-         \-        \-         \-        \-   \-
 DPC2 6dd05bb  d512: power, drop, fast      \-         \-        \-         \-        \-   \-
 DV2  6dd05bb  d512: views read back, DW3   \-         \-        \-         \-        \-   \-
+DX3  739e9ff  d512: extra DRC, DW3         \-         \-        \-         \-        0    \-
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -225,5 +226,6 @@ figures recorded. DF5 is the bench with a stuck cell in each macro,
 (d512-bench.rst), and DF6 sign-off's faults check of the planted fault
 above address 255. DL1 and DK1 timed DW3's layout on its sign-off
 parasitics (worst paths; SRAM clocks and slacks at each corner), DPC1 and
-DPC2 ran sign-off's power and drop checks at slow and fast, and DV2 read
-DW3's views back.
+DPC2 ran sign-off's power and drop checks at slow and fast, DV2 read
+DW3's views back, and DX3 ran the kit's extra DRC rules on DW3's GDS to the
+end: 862 rules and density, no marker, in 4,251 s at ``-j 3``.

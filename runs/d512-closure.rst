@@ -370,3 +370,41 @@ and ``make d512-views-check`` read them back against DW3's sign-off run::
    PASS gds: outline, extent and 645 pin rectangles
 
 The six bad inputs of tests/cases/views_* failed with their text.
+
+The kit's extra DRC rules (DX2, DX3)
+------------------------------------
+
+``signoff run signoff/tseq-d512-extra.toml --only drc`` with its own
+output folder and thread count, each on a copy of the build folder in a
+clone of its own, so that the layout runs could go on:
+
+====  =========================  ===========================  =====================  ========  =======
+Run   Layout                     Clone                        Rules                  Markers   Time
+====  =========================  ===========================  =====================  ========  =======
+DX1   DW2 (first pass)           4905441, ``-j 2``            stopped after 93 min   \\-        \\-
+DX2   DW2 (first pass)           83fc4b2, ``-j 4``            862 rules and density  0         3,587 s
+DX3   DW3 (DEF md5 cbfece7c...)  739e9ff, ``-j 3``            862 rules and density  0         4,251 s
+====  =========================  ===========================  =====================  ========  =======
+
+In DX3 every part of the extra rules ended with "Number of DRC errors for
+maximum rule set: 0"; the longest, extra0, took 1,967 s, and the GDS held
+every shape and cell of the database. The SRAMs are the kit's and were
+checked as black boxes, as in every sign-off run. DX3's layout is DW3's,
+the one signed off and handed off.
+
+What stays open
+---------------
+
+- Release 3.0: the fresh-clone ``make signoff SIGNOFF_FLAGS=--record``
+  with the three releases and the derivative, and sign-off's release run
+  on the derivative's layout, have not been run.
+- The setup margin is +0.087 ns (the register block's STATUS read, F1)
+  and +0.092 ns (a lane's address, F2). Words 2 and 3 of the capture
+  buffer take their clock 0.19 ns after words 0 and 1 at slow, from the
+  wires of their leaf buffers, and their reads keep +0.17 and +0.23 ns.
+- The extracted rounds still add 1,636 hold buffers, most on SRAM inputs,
+  where the SRAMs' extra hold margin is applied again after extraction.
+- Sign-off's own bench cannot plant a fault in a macro; only its faults
+  check (DF6), the stuck-cell run and the netlist bench catch a design
+  whose capture compares are masked above address 255.
+- Mutants 3, 8, 10 and 19 survive with the reasons in runs/d512-bench.rst.

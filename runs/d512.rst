@@ -267,8 +267,11 @@ final netlist with every capture macro written and read 5,120 times and
 the lanes 2,560 times, none above address 255; each bad input fails as it
 must.
 
-What stays open
----------------
+What stayed open after the first pass
+-------------------------------------
+
+The closure on the frozen outline (runs/d512-closure.rst) took up each of
+these; the list below is as it stood after DW2.
 
 - The record: no figures for tseq-d512 in runs/signoff.csv (pending row).
 - Setup margin +0.073 ns on the lanes' address paths (the event-code
