@@ -63,16 +63,25 @@ early: $(BUILD)/place/tseq.def
 # project's own checks of the final layout and netlist, then the sign-off
 # run: first of release 1.0, then of the ECO made on its layout, then of the
 # 156.25 MHz grade (tools/grade.mk), then of the 512-group derivative
-# (tools/d512.mk), whose layout builds while the grade is signed off. The
-# own checks go first, since a failing sign-off stops make. Releases 1.0 and
-# 1.1 must come out as signed off, byte for byte, before the grade is built,
-# and the grade as run G4 signed it off.
-signoff: signoff-release
-	$(MAKE) signoff-eco1
+# (tools/d512.mk). The derivative's layout builds while release 1.0 is built
+# and signed off, and the grade's while ECO 1 is, each at the pinned thread
+# count; the sign-off runs go one at a time. The own checks go first, since
+# a failing sign-off stops make. Releases 1.0 and 1.1 must come out as
+# signed off, byte for byte, before the grade is signed off, and the grade
+# as run G4 signed it off.
+signoff:
+	$(MAKE) -j 2 serial-signoff-release serial-d512-layout
+	$(MAKE) eco-source
+	$(MAKE) -j 2 serial-signoff-eco1 serial-grade-gds
 	$(MAKE) layouts-unchanged
-	$(MAKE) -j 2 signoff-156 d512-layout
+	$(MAKE) signoff-156
 	$(MAKE) grade-unchanged
 	$(MAKE) signoff-d512
+
+# A target made in a make of its own, one step after another, so that two
+# levels can build side by side with each level's steps in their order
+serial-%:
+	$(MAKE) -j 1 $*
 
 # The synthesis netlists, final DEF and final netlists of releases 1.0 and
 # 1.1 against those of run W8 (runs/layouts.md5)
