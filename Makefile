@@ -63,15 +63,17 @@ early: $(BUILD)/place/tseq.def
 # project's own checks of the final layout and netlist, then the sign-off
 # run: first of release 1.0, then of the ECO made on its layout, then of the
 # 156.25 MHz grade (tools/grade.mk), then of the 512-group derivative
-# (tools/d512.mk). The derivative's layout builds while release 1.0 is built
-# and signed off, and the grade's while ECO 1 is, each at the pinned thread
-# count; the sign-off runs go one at a time. The own checks go first, since
-# a failing sign-off stops make. Releases 1.0 and 1.1 must come out as
-# signed off, byte for byte, before the grade is signed off, and the grade
-# as run G4 signed it off.
+# (tools/d512.mk). The own checks go first, since a failing sign-off stops
+# make. The derivative's layout builds while release 1.0 is signed off, and
+# the grade's while ECO 1 is, each at the pinned thread count. No two
+# layouts build at once: the derivative's detailed routing grows to 20 GB,
+# and beside another level's it ran out of memory (run C6). Releases 1.0
+# and 1.1 must come out as signed off, byte for byte, before the grade is
+# signed off, and the grade as run G4 signed it off.
 signoff:
+	$(MAKE) gds final-image views-layout own-checks
 	$(MAKE) -j 2 serial-signoff-release serial-d512-layout
-	$(MAKE) eco-source
+	$(MAKE) eco-synth eco-gds eco-image eco-layers eco-views eco-own-checks
 	$(MAKE) -j 2 serial-signoff-eco1 serial-grade-gds
 	$(MAKE) layouts-unchanged
 	$(MAKE) signoff-156
