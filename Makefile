@@ -56,7 +56,7 @@ sim-placed: $(BUILD)/place/tseq.v
 early: $(BUILD)/place/tseq.def
 	signoff run signoff/tseq.toml --early $(BUILD)/place/tseq.def --out build/signoff/early
 
-.PHONY: signoff signoff-release signoff-eco1 own-checks layouts-unchanged grade-unchanged \
+.PHONY: signoff signoff-release signoff-eco1 own-checks layouts-unchanged grade-unchanged d512-unchanged \
 	power-corners
 
 # Every stage from the netlist to the filled GDS, the hand-off views, the
@@ -69,7 +69,8 @@ early: $(BUILD)/place/tseq.def
 # layouts build at once: the derivative's detailed routing grows to 20 GB,
 # and beside another level's it ran out of memory (run C6). Releases 1.0
 # and 1.1 must come out as signed off, byte for byte, before the grade is
-# signed off, and the grade as run G4 signed it off.
+# signed off, the grade as run G4 signed it off, and the derivative as run
+# DW3 did.
 signoff:
 	$(MAKE) gds final-image views-layout own-checks
 	$(MAKE) -j 2 serial-signoff-release serial-d512-layout
@@ -78,6 +79,7 @@ signoff:
 	$(MAKE) layouts-unchanged
 	$(MAKE) signoff-156
 	$(MAKE) grade-unchanged
+	$(MAKE) d512-unchanged
 	$(MAKE) signoff-d512
 
 # A target made in a make of its own, one step after another, so that two
@@ -94,6 +96,11 @@ layouts-unchanged:
 # that run G4 signed off (runs/grade156.md5)
 grade-unchanged:
 	md5sum -c runs/grade156.md5
+
+# The derivative's synthesis netlist, final DEF and final netlist against
+# those that run DW3 signed off (runs/d512.md5)
+d512-unchanged:
+	md5sum -c runs/d512.md5
 
 # Workload power and static drop of release 1.1 and of the grade at the slow
 # and fast corners (runs/power-corners.rst), by sign-off's power and drop

@@ -108,6 +108,7 @@ DPC1 6dd05bb  d512: power, drop, slow      \-         \-        \-         \-   
 DPC2 6dd05bb  d512: power, drop, fast      \-         \-        \-         \-        \-   \-
 DV2  6dd05bb  d512: views read back, DW3   \-         \-        \-         \-        \-   \-
 DX3  739e9ff  d512: extra DRC, DW3         \-         \-        \-         \-        0    \-
+C6   7efdcd7  all four layouts rebuilt     +0.057 ns  0         +0.074 ns  29        0    929,940 um2
 ===  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -228,4 +229,9 @@ above address 255. DL1 and DK1 timed DW3's layout on its sign-off
 parasitics (worst paths; SRAM clocks and slacks at each corner), DPC1 and
 DPC2 ran sign-off's power and drop checks at slow and fast, DV2 read
 DW3's views back, and DX3 ran the kit's extra DRC rules on DW3's GDS to the
-end: 862 rules and density, no marker, in 4,251 s at ``-j 3``.
+end: 862 rules and density, no marker, in 4,251 s at ``-j 3``. C6 rebuilt
+releases 1.0, 1.1 and 2.0 and the derivative in a fresh clone of 7efdcd7:
+the nine files of runs/layouts.md5 and runs/grade156.md5 and the
+derivative's three of runs/d512.md5 equal (its row gives the derivative's
+flow figures; the derivative's first attempt ran out of memory beside the
+grade's layout, d512-closure.rst).

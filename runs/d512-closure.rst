@@ -371,6 +371,28 @@ and ``make d512-views-check`` read them back against DW3's sign-off run::
 
 The six bad inputs of tests/cases/views_* failed with their text.
 
+Fresh-clone rebuild (C6)
+------------------------
+
+A fresh clone of 7efdcd7 with an empty build folder ran ``make -j 3
+THREADS=8 eco grade-gds d512-layout``: release 1.0 and ECO 1, the grade and
+the derivative, three layouts at once. The derivative's detailed routing
+was killed for want of memory at 19.9 GB (the kernel's log), while the
+grade's ran beside it; the other levels finished. ``make eco-synth
+d512-layout`` then finished alone (1,540 s from the detailed route on). In
+the end all nine synthesis netlists, final DEFs and final netlists of
+releases 1.0, 1.1 and 2.0 equalled runs/layouts.md5 and runs/grade156.md5,
+and the derivative's equalled DW3's (runs/d512.md5: synthesis 0261488b...,
+final DEF cbfece7c..., final netlist 3bf74dfe...), so the flow changes of
+this closure leave the releases as they were and DW3 rebuilds from the
+committed files.
+
+``make signoff`` now builds no two layouts at once: the derivative's layout
+builds while release 1.0 is signed off, the grade's while ECO 1 is, and
+``make d512-unchanged`` checks the derivative against runs/d512.md5 before
+its sign-off run (an edited copy of the file fails it). It has not been run
+end to end.
+
 The kit's extra DRC rules (DX2, DX3)
 ------------------------------------
 
