@@ -13,103 +13,103 @@ d512-bench.rst (the 512-group derivative). From W2 on, overflow is that after
 the global route's repair, and runs/signoff.csv holds
 the figures that the last whole run recorded.
 
-===  =======  ==========================  =========  ========  =========  ========  ===  ===========
-Run  Commit   Stage reached               WNS        TNS       Hold       Overflow  DRC  Area
-===  =======  ==========================  =========  ========  =========  ========  ===  ===========
-S1   \-       synthesis, 16 states        \-         \-        \-         \-        \-   800,281 um2
-S5   \-       synthesis, 10 states        \-         \-        \-         \-        \-   602,377 um2
-S6   b032d6d  synthesis                   \-         \-        \-         \-        \-   597,974 um2
-P1   b032d6d  placement, no repair        -1.604 ns  -65.1 ns  \-         29,147    \-   777,425 um2
-P2   9eca0eb  placement, no repair        -0.804 ns  -1.8 ns   \-         18,102    \-   774,342 um2
-P3   0694453  placement                   +0.523 ns  0         \-         11,055    \-   811,354 um2
-P4   095b3f3  placement                   +0.406 ns  0         \-         10,338    \-   807,637 um2
-W1   6c63317  whole sign-off, filled GDS  -0.465 ns  -7.5 ns   +0.059 ns  129       0    909,350 um2
-F1   095b3f3  bench, coverage, mutants    \-         \-        \-         \-        \-   \-
-N1   095b3f3  netlist simulations         \-         \-        \-         \-        \-   \-
-S7   d9dd88f  synthesis, refrozen RTL     \-         \-        \-         \-        \-   611,689 um2
-W2   d9dd88f  whole sign-off, filled GDS  -0.359 ns  -2.4 ns   +0.055 ns  17        0    884,888 um2
-W3   d735ab6  whole sign-off, filled GDS  +0.044 ns  0         +0.078 ns  14        0    910,580 um2
-W5   5889323  whole sign-off, filled GDS  +0.044 ns  0         +0.078 ns  14        0    910,631 um2
-N2   5889323  final layout, own checks    \-         \-        \-         \-        \-   \-
-X1   57f2743  extra DRC rules, W5 layout  \-         \-        \-         \-        0    \-
-F2   d6691de  bench, coverage, mutants    \-         \-        \-         \-        \-   \-
-V1   88a557a  views read back, W5 layout  \-         \-        \-         \-        \-   \-
-W6   b63e305  clean rebuild, sign-off     +0.044 ns  0         +0.078 ns  14        0    910,631 um2
-T1   bee00c5  worst paths, W6 layout      +0.044 ns  \-        +0.078 ns  \-        \-   \-
-W7   a5990b9  release build, sign-off     +0.044 ns  0         +0.078 ns  14        0    910,631 um2
-R1   a5990b9  release run on W7's layout  +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
-E1   9fc5347  ECO 1 on W5's layout        +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
-W8   929af75  release build, 1.0 and ECO  +0.044 ns  0         +0.078 ns  14        0    910,631 um2
-R2   a44bdd7  release run on W8's ECO     +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
-G1   \-       grade: synthesis, place     -0.001 ns  -0.001    \-         12,970    \-   819,877 um2
-GP3  \-       grade: place, aim 0.9 ns    +0.007 ns  0         \-         \-        \-   822,023 um2
-GP4  \-       grade: place, aim 1.2 ns    +0.005 ns  0         \-         \-        \-   823,480 um2
-GP8  \-       grade: place, aim 1.5 ns    -0.048 ns  -0.052    \-         \-        \-   827,325 um2
-C1   034f665  releases rebuilt, compared  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
-G2   \-       grade: detailed route       -0.042 ns  -0.042    +0.068 ns  14        0    917,722 um2
-G3   6c40786  grade: global route         -2.826 ns  -25.6 ns  -0.284 ns  4         \-   \-
-C2   12b89e8  release 1.0 rebuilt         +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
-G2E  6685767  grade: ECO, sign-off        +0.090 ns  0         +0.072 ns  14        0    917,774 um2
-M2   01efad3  grade: bench, mutants       \-         \-        \-         \-        \-   \-
-G4   01efad3  grade: sign-off             +0.090 ns  0         +0.072 ns  14        0    917,774 um2
-T2   01efad3  grade: worst paths, G4      +0.090 ns  \-        +0.072 ns  \-        \-   \-
-V2   01efad3  grade: views read back      \-         \-        \-         \-        \-   \-
-C3   6685767  grade rebuilt, final        +0.054 ns  0         +0.065 ns  14        0    917,774 um2
-X2   f95244f  extra DRC rules, grade      \-         \-        \-         \-        0    \-
-X3   125aa1e  extra DRC rules, ECO 1      \-         \-        \-         \-        0    \-
-W9   de5da2e  release build, all three    +0.090 ns  0         +0.072 ns  14        0    917,774 um2
-R3   c0e534c  release run on W9's grade   +0.090 ns  0         +0.072 ns  \-        0    917,774 um2
-PC1  \-       grade: power, drop, slow    \-         \-        \-         \-        \-   \-
-PC2  \-       grade: power, drop, fast    \-         \-        \-         \-        \-   \-
-PC3  \-       ECO 1: power, drop, slow    \-         \-        \-         \-        \-   \-
-PC4  \-       ECO 1: power, drop, fast    \-         \-        \-         \-        \-   \-
-M3   13f3c88  grade: bench, old run list  \-         \-        \-         \-        \-   \-
-M4   13f3c88  bench, mutants, all three   \-         \-        \-         \-        \-   \-
-DS1  \-       d512: synthesis             \-         \-        \-         \-        \-   617,337 um2
-DP1  \-       d512: place, strip 210      +0.709 ns  0         \-         23,617    \-   843,012 um2
-DP2  \-       d512: place, cone of 4      +0.708 ns  0         \-         24,113    \-   835,586 um2
-DP3  \-       d512: place, strip 270      +0.708 ns  0         \-         11,611    \-   833,530 um2
-DP4  \-       d512: place, cone of 2      +0.708 ns  0         \-         10,802    \-   833,174 um2
-DP5  \-       d512: place, strip 295      +0.708 ns  0         \-         8,547     \-   832,048 um2
-DT1  \-       d512: tree of DP5           +0.471 ns  0         +0.036 ns  \-         \-   \-
-DG1  \-       d512: global route of DP5   +0.585 ns  0         +0.064 ns  34        \-   \-
-DR1  \-       d512: detailed route, DP5   -0.073 ns  -0.074    +0.079 ns  \-         28   \-
-DP6  75c5fdd  d512: place, strip 286.56   +0.708 ns  0         \-         8,388     \-   832,904 um2
-DT2  75c5fdd  d512: tree of DP6           +0.464 ns  0         +0.037 ns  \-         \-   \-
-DG2  75c5fdd  d512: global route of DP6   -1.239 ns  -3.5 ns   +0.069 ns  0         \-   \-
-DR2  75c5fdd  d512: detailed route, DP6   +0.058 ns  0         +0.085 ns  \-         0    \-
-DW1  2eb0a69  d512: whole sign-off, DP6   +0.075 ns  0         +0.085 ns  0         0    918,997 um2
-DP7  4ab786a  d512: place, gap blocked    +0.71 ns   0         \-         \-         \-   \-
-DT3  4ab786a  d512: tree of DP7           -0.302 ns  -48.0 ns  +0.037 ns  \-         \-   \-
-DG3  4ab786a  d512: global route of DP7   -1.387 ns  -4.2 ns   +0.031 ns  29        \-   \-
-DR3  4ab786a  d512: detailed route, DP7   +0.050 ns  0         +0.081 ns  \-         0    \-
-DW2  4ab786a  d512: whole sign-off, DP7   +0.073 ns  0         +0.085 ns  29        0    951,852 um2
-DF3  75c5fdd  d512: bench, mutants        \-         \-        \-         \-        \-   \-
-DF4  65813ff  d512: simulator runs        \-         \-        \-         \-        \-   \-
-C4   65813ff  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
-C5   4ab786a  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
-DV1  8ad2f9b  d512: views read back, DW2  \-         \-        \-         \-        \-   \-
-DX1  4905441  d512: extra DRC, stopped     \-         \-        \-         \-        \-   \-
-DX2  83fc4b2  d512: extra DRC, DW2         \-         \-        \-         \-        0    \-
-DP8  77eac2e  d512: place, frozen outline  +0.71 ns   0         \-         11,558    \-   846,419 um2
-DP9  \-       d512: place, routes repair   -0.340 ns  -0.6 ns   \-         \-         \-   \-
-DP10 \-       d512: place, second round    +0.701 ns  0         \-         7,148     \-   844,551 um2
-DT4  \-       d512: tree of DP10           +0.144 ns  0         +0.038 ns  \-         \-   \-
-DP11 a216431  d512: place, offsets 0.8/0.4 +0.048 ns  0         \-         8,161     \-   840,183 um2
-DT5  a216431  d512: tree of DP11           +0.150 ns  0         +0.032 ns  \-         \-   \-
-DG4  a216431  d512: global route of DP11   +0.043 ns  0         +0.068 ns  29        \-   \-
-DR4  a216431  d512: detailed route, DP11   +0.057 ns  0         +0.074 ns  \-         0    \-
-DF5  83fc4b2  d512: bench, 13 fail bits    \-         \-        \-         \-        \-   \-
-DF6  739e9ff  d512: planted fault, faults  \-         \-        \-         \-        \-   \-
-DW3  739e9ff  d512: sign-off, recorded     +0.089 ns  0         +0.074 ns  29        0    929,940 um2
-DL1  6dd05bb  d512: worst paths, DW3       +0.087 ns  \-        +0.074 ns  \-         \-   \-
-DK1  3857114  d512: SRAM clocks, DW3       \-         \-        \-         \-        \-   \-
-DPC1 6dd05bb  d512: power, drop, slow      \-         \-        \-         \-        \-   \-
-DPC2 6dd05bb  d512: power, drop, fast      \-         \-        \-         \-        \-   \-
-DV2  6dd05bb  d512: views read back, DW3   \-         \-        \-         \-        \-   \-
-DX3  739e9ff  d512: extra DRC, DW3         \-         \-        \-         \-        0    \-
-C6   7efdcd7  all four layouts rebuilt     +0.057 ns  0         +0.074 ns  29        0    929,940 um2
-===  =======  ==========================  =========  ========  =========  ========  ===  ===========
+====  =======  ==========================  =========  ========  =========  ========  ===  ===========
+Run   Commit   Stage reached               WNS        TNS       Hold       Overflow  DRC  Area
+====  =======  ==========================  =========  ========  =========  ========  ===  ===========
+S1    \-       synthesis, 16 states        \-         \-        \-         \-        \-   800,281 um2
+S5    \-       synthesis, 10 states        \-         \-        \-         \-        \-   602,377 um2
+S6    b032d6d  synthesis                   \-         \-        \-         \-        \-   597,974 um2
+P1    b032d6d  placement, no repair        -1.604 ns  -65.1 ns  \-         29,147    \-   777,425 um2
+P2    9eca0eb  placement, no repair        -0.804 ns  -1.8 ns   \-         18,102    \-   774,342 um2
+P3    0694453  placement                   +0.523 ns  0         \-         11,055    \-   811,354 um2
+P4    095b3f3  placement                   +0.406 ns  0         \-         10,338    \-   807,637 um2
+W1    6c63317  whole sign-off, filled GDS  -0.465 ns  -7.5 ns   +0.059 ns  129       0    909,350 um2
+F1    095b3f3  bench, coverage, mutants    \-         \-        \-         \-        \-   \-
+N1    095b3f3  netlist simulations         \-         \-        \-         \-        \-   \-
+S7    d9dd88f  synthesis, refrozen RTL     \-         \-        \-         \-        \-   611,689 um2
+W2    d9dd88f  whole sign-off, filled GDS  -0.359 ns  -2.4 ns   +0.055 ns  17        0    884,888 um2
+W3    d735ab6  whole sign-off, filled GDS  +0.044 ns  0         +0.078 ns  14        0    910,580 um2
+W5    5889323  whole sign-off, filled GDS  +0.044 ns  0         +0.078 ns  14        0    910,631 um2
+N2    5889323  final layout, own checks    \-         \-        \-         \-        \-   \-
+X1    57f2743  extra DRC rules, W5 layout  \-         \-        \-         \-        0    \-
+F2    d6691de  bench, coverage, mutants    \-         \-        \-         \-        \-   \-
+V1    88a557a  views read back, W5 layout  \-         \-        \-         \-        \-   \-
+W6    b63e305  clean rebuild, sign-off     +0.044 ns  0         +0.078 ns  14        0    910,631 um2
+T1    bee00c5  worst paths, W6 layout      +0.044 ns  \-        +0.078 ns  \-        \-   \-
+W7    a5990b9  release build, sign-off     +0.044 ns  0         +0.078 ns  14        0    910,631 um2
+R1    a5990b9  release run on W7's layout  +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
+E1    9fc5347  ECO 1 on W5's layout        +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
+W8    929af75  release build, 1.0 and ECO  +0.044 ns  0         +0.078 ns  14        0    910,631 um2
+R2    a44bdd7  release run on W8's ECO     +0.044 ns  0         +0.078 ns  \-        0    910,631 um2
+G1    \-       grade: synthesis, place     -0.001 ns  -0.001    \-         12,970    \-   819,877 um2
+GP3   \-       grade: place, aim 0.9 ns    +0.007 ns  0         \-         \-        \-   822,023 um2
+GP4   \-       grade: place, aim 1.2 ns    +0.005 ns  0         \-         \-        \-   823,480 um2
+GP8   \-       grade: place, aim 1.5 ns    -0.048 ns  -0.052    \-         \-        \-   827,325 um2
+C1    034f665  releases rebuilt, compared  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
+G2    \-       grade: detailed route       -0.042 ns  -0.042    +0.068 ns  14        0    917,722 um2
+G3    6c40786  grade: global route         -2.826 ns  -25.6 ns  -0.284 ns  4         \-   \-
+C2    12b89e8  release 1.0 rebuilt         +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
+G2E   6685767  grade: ECO, sign-off        +0.090 ns  0         +0.072 ns  14        0    917,774 um2
+M2    01efad3  grade: bench, mutants       \-         \-        \-         \-        \-   \-
+G4    01efad3  grade: sign-off             +0.090 ns  0         +0.072 ns  14        0    917,774 um2
+T2    01efad3  grade: worst paths, G4      +0.090 ns  \-        +0.072 ns  \-        \-   \-
+V2    01efad3  grade: views read back      \-         \-        \-         \-        \-   \-
+C3    6685767  grade rebuilt, final        +0.054 ns  0         +0.065 ns  14        0    917,774 um2
+X2    f95244f  extra DRC rules, grade      \-         \-        \-         \-        0    \-
+X3    125aa1e  extra DRC rules, ECO 1      \-         \-        \-         \-        0    \-
+W9    de5da2e  release build, all three    +0.090 ns  0         +0.072 ns  14        0    917,774 um2
+R3    c0e534c  release run on W9's grade   +0.090 ns  0         +0.072 ns  \-        0    917,774 um2
+PC1   \-       grade: power, drop, slow    \-         \-        \-         \-        \-   \-
+PC2   \-       grade: power, drop, fast    \-         \-        \-         \-        \-   \-
+PC3   \-       ECO 1: power, drop, slow    \-         \-        \-         \-        \-   \-
+PC4   \-       ECO 1: power, drop, fast    \-         \-        \-         \-        \-   \-
+M3    13f3c88  grade: bench, old run list  \-         \-        \-         \-        \-   \-
+M4    13f3c88  bench, mutants, all three   \-         \-        \-         \-        \-   \-
+DS1   \-       d512: synthesis             \-         \-        \-         \-        \-   617,337 um2
+DP1   \-       d512: place, strip 210      +0.709 ns  0         \-         23,617    \-   843,012 um2
+DP2   \-       d512: place, cone of 4      +0.708 ns  0         \-         24,113    \-   835,586 um2
+DP3   \-       d512: place, strip 270      +0.708 ns  0         \-         11,611    \-   833,530 um2
+DP4   \-       d512: place, cone of 2      +0.708 ns  0         \-         10,802    \-   833,174 um2
+DP5   \-       d512: place, strip 295      +0.708 ns  0         \-         8,547     \-   832,048 um2
+DT1   \-       d512: tree of DP5           +0.471 ns  0         +0.036 ns  \-        \-   \-
+DG1   \-       d512: global route of DP5   +0.585 ns  0         +0.064 ns  34        \-   \-
+DR1   \-       d512: detailed route, DP5   -0.073 ns  -0.074    +0.079 ns  \-        28   \-
+DP6   75c5fdd  d512: place, strip 286.56   +0.708 ns  0         \-         8,388     \-   832,904 um2
+DT2   75c5fdd  d512: tree of DP6           +0.464 ns  0         +0.037 ns  \-        \-   \-
+DG2   75c5fdd  d512: global route of DP6   -1.239 ns  -3.5 ns   +0.069 ns  0         \-   \-
+DR2   75c5fdd  d512: detailed route, DP6   +0.058 ns  0         +0.085 ns  \-        0    \-
+DW1   2eb0a69  d512: whole sign-off, DP6   +0.075 ns  0         +0.085 ns  0         0    918,997 um2
+DP7   4ab786a  d512: place, gap blocked    +0.71 ns   0         \-         \-        \-   \-
+DT3   4ab786a  d512: tree of DP7           -0.302 ns  -48.0 ns  +0.037 ns  \-        \-   \-
+DG3   4ab786a  d512: global route of DP7   -1.387 ns  -4.2 ns   +0.031 ns  29        \-   \-
+DR3   4ab786a  d512: detailed route, DP7   +0.050 ns  0         +0.081 ns  \-        0    \-
+DW2   4ab786a  d512: whole sign-off, DP7   +0.073 ns  0         +0.085 ns  29        0    951,852 um2
+DF3   75c5fdd  d512: bench, mutants        \-         \-        \-         \-        \-   \-
+DF4   65813ff  d512: simulator runs        \-         \-        \-         \-        \-   \-
+C4    65813ff  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
+C5    4ab786a  all three releases rebuilt  +0.044 ns  0         +0.078 ns  14        \-   910,631 um2
+DV1   8ad2f9b  d512: views read back, DW2  \-         \-        \-         \-        \-   \-
+DX1   4905441  d512: extra DRC, stopped    \-         \-        \-         \-        \-   \-
+DX2   83fc4b2  d512: extra DRC, DW2        \-         \-        \-         \-        0    \-
+DP8   77eac2e  d512: place, new outline    +0.71 ns   0         \-         11,558    \-   846,419 um2
+DP9   \-       d512: place, routes repair  -0.340 ns  -0.6 ns   \-         \-        \-   \-
+DP10  \-       d512: place, second round   +0.701 ns  0         \-         7,148     \-   844,551 um2
+DT4   \-       d512: tree of DP10          +0.144 ns  0         +0.038 ns  \-        \-   \-
+DP11  a216431  d512: place, 0.8/0.4 plan   +0.048 ns  0         \-         8,161     \-   840,183 um2
+DT5   a216431  d512: tree of DP11          +0.150 ns  0         +0.032 ns  \-        \-   \-
+DG4   a216431  d512: global route of DP11  +0.043 ns  0         +0.068 ns  29        \-   \-
+DR4   a216431  d512: detailed route, DP11  +0.057 ns  0         +0.074 ns  \-        0    \-
+DF5   83fc4b2  d512: bench, 13 fail bits   \-         \-        \-         \-        \-   \-
+DF6   739e9ff  d512: planted fault         \-         \-        \-         \-        \-   \-
+DW3   739e9ff  d512: sign-off, recorded    +0.089 ns  0         +0.074 ns  29        0    929,940 um2
+DL1   6dd05bb  d512: worst paths, DW3      +0.087 ns  \-        +0.074 ns  \-        \-   \-
+DK1   3857114  d512: SRAM clocks, DW3      \-         \-        \-         \-        \-   \-
+DPC1  6dd05bb  d512: power, drop, slow     \-         \-        \-         \-        \-   \-
+DPC2  6dd05bb  d512: power, drop, fast     \-         \-        \-         \-        \-   \-
+DV2   6dd05bb  d512: views read back, DW3  \-         \-        \-         \-        \-   \-
+DX3   739e9ff  d512: extra DRC, DW3        \-         \-        \-         \-        0    \-
+C6    7efdcd7  all four layouts rebuilt    +0.057 ns  0         +0.074 ns  29        0    929,940 um2
+====  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
 without its prefix table change (synthesis-size.rst). F1 is ``signoff run

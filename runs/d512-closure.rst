@@ -1,5 +1,5 @@
 512-group capture derivative: closure on the frozen outline (runs DP8 to DW3)
-============================================================================
+=============================================================================
 
 The derivative's RTL was frozen at 75c5fdd and its outline fixed from the
 first pass's measured cell area (doc/spec.rst, Derivative, RTL freeze): a
