@@ -136,8 +136,10 @@ figures of this section come from run DW3, ``make signoff-d512`` of commit
 739e9ff (SIGNOFF PASS), from DK1 (each SRAM's clock at every corner on
 DW3's parasitics) and DPC1 and DPC2 (power and drop at slow and fast);
 DV2 read the views back against DW3, and the kit's extra DRC rules ran
-clean on its GDS (DX3; runs/d512-closure.rst). It has not been built in a
-release run yet.
+clean on its GDS (DX3; runs/d512-closure.rst). It is release 3.0: the
+release build W10 (``make signoff`` of commit ca2c431 in a fresh clone)
+rebuilt DW3's layout byte for byte and signed it off with the same
+figures, and the release run R4 passed (runs/release3.rst).
 
 What differs from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,10 +8,10 @@ standard-cell area without the macros. Records: synthesis-size.rst,
 placement-timing.rst, first-signoff.rst, second-signoff.rst, extra-drc.rst,
 views-read.rst, clean-rebuild.rst, release.rst, eco1.rst, grade156.rst
 (the 156.25 MHz grade, whose setup is timed at 6.4 ns),
-power-corners.rst, bench-edges.rst, and d512.rst, d512-closure.rst and
-d512-bench.rst (the 512-group derivative). From W2 on, overflow is that after
-the global route's repair, and runs/signoff.csv holds
-the figures that the last whole run recorded.
+power-corners.rst, bench-edges.rst, d512.rst, d512-closure.rst and
+d512-bench.rst (the 512-group derivative), and release3.rst (release
+3.0). From W2 on, overflow is that after the global route's repair, and
+runs/signoff.csv holds the figures that the last whole run recorded.
 
 ====  =======  ==========================  =========  ========  =========  ========  ===  ===========
 Run   Commit   Stage reached               WNS        TNS       Hold       Overflow  DRC  Area
@@ -109,6 +109,8 @@ DPC2  6dd05bb  d512: power, drop, fast     \-         \-        \-         \-   
 DV2   6dd05bb  d512: views read back, DW3  \-         \-        \-         \-        \-   \-
 DX3   739e9ff  d512: extra DRC, DW3        \-         \-        \-         \-        0    \-
 C6    7efdcd7  all four layouts rebuilt    +0.057 ns  0         +0.074 ns  29        0    929,940 um2
+W10   ca2c431  release build, all four     +0.089 ns  0         +0.074 ns  29        0    929,940 um2
+R4    ca2c431  release run on W10's d512   +0.089 ns  0         +0.074 ns  \-        0    929,940 um2
 ====  =======  ==========================  =========  ========  =========  ========  ===  ===========
 
 S1 ran on the first complete RTL before it was committed, and S5 on b032d6d
@@ -235,3 +237,13 @@ the nine files of runs/layouts.md5 and runs/grade156.md5 and the
 derivative's three of runs/d512.md5 equal (its row gives the derivative's
 flow figures; the derivative's first attempt ran out of memory beside the
 grade's layout, d512-closure.rst).
+
+W10 is ``make signoff SIGNOFF_FLAGS=--record`` of commit ca2c431, release
+3.0, in a fresh clone with an empty build folder: releases 1.0, 1.1 and
+2.0 rebuilt byte for byte and signed off, then the derivative rebuilt byte
+for byte as DW3 signed it off (``make d512-unchanged``) and signed off, all
+SIGNOFF PASS with every recorded figure as recorded (its row gives the
+derivative's figures; the other levels' are W8's and G4's). R4 is
+``signoff run signoff/tseq-d512.toml --release`` on W10's derivative in
+the same clone: SIGNOFF PASS with 31 checks passed, record 19 of 19
+(release3.rst).

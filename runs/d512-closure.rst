@@ -390,8 +390,8 @@ committed files.
 ``make signoff`` now builds no two layouts at once: the derivative's layout
 builds while release 1.0 is signed off, the grade's while ECO 1 is, and
 ``make d512-unchanged`` checks the derivative against runs/d512.md5 before
-its sign-off run (an edited copy of the file fails it). It has not been run
-end to end.
+its sign-off run (an edited copy of the file fails it). Release 3.0's
+build W10 ran it end to end (release3.rst).
 
 The kit's extra DRC rules (DX2, DX3)
 ------------------------------------
@@ -417,9 +417,6 @@ the one signed off and handed off.
 What stays open
 ---------------
 
-- Release 3.0: the fresh-clone ``make signoff SIGNOFF_FLAGS=--record``
-  with the three releases and the derivative, and sign-off's release run
-  on the derivative's layout, have not been run.
 - The setup margin is +0.087 ns (the register block's STATUS read, F1)
   and +0.092 ns (a lane's address, F2). Words 2 and 3 of the capture
   buffer take their clock 0.19 ns after words 0 and 1 at slow, from the
