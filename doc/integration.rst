@@ -577,13 +577,15 @@ Reset alone     Effect
                 the configuration and START included. ``cap_valid`` and
                 ``trig_out`` fall. Map and buffer contents are undefined. The
                 ring node keeps running and answers retry to frames for
-                ``tseq``, and a request that the core finds up in the first
-                cycle after the reset gets error.
+                ``tseq`` (a header error gets error), and a request that the
+                core finds up in the first cycle after the reset gets error.
 ``ring_rst_n``  Only the ring node is reset. Acquisition, draining and the
-                self-test go on. The node drives no valid word while the reset
-                is low, decodes only from the next header after it, and answers
-                retry to a frame whose access would start within 3 ring cycles
-                of its release.
+                self-test go on. While the reset is low, and for two ring
+                cycles after its release, the node drives no valid word and
+                drops the words that arrive. It then decodes only from the
+                next header, and answers retry to a frame whose access would
+                start within 3 ring cycles after the node leaves reset, two
+                ``ring_clk`` edges after the release.
 ==============  ==============================================================
 
 After power-up we recommend this sequence:
@@ -759,7 +761,5 @@ Known limits and open items
 - With four spare groups taken by ECO 1, a cell near (1,036, 1,117) um is
   199.8 um from the nearest whole group, beyond the 150 um that release 1.0
   met. The other cells of those groups are still free.
-- The 512-group derivative is signed off (DW3) but not released: it has
-  not been built by a release run in a fresh clone. The kit's extra DRC
-  rules ran clean on its signed-off GDS (run DX3). Its setup margin is
-  +0.087 ns at slow, on the register block's STATUS read.
+- The 512-group derivative (release 3.0) has a setup margin of +0.087 ns
+  at slow, on the register block's STATUS read (DW3).

@@ -122,9 +122,9 @@ Trigger output
   overlap or touch. Only one trigger fires per arm, and arm is accepted only
   in idle, where ``acq`` is low and no group is processed. The last group
   that can fire is processed at least one cycle before idle is entered, and
-  the first group after the next arm two cycles after the arm command is
-  accepted. A re-arm right after a trigger still takes a stop or abort and a
-  new arm, two ring accesses of many core cycles each.
+  the first group after the next arm at least two cycles after the arm
+  command is accepted. A re-arm right after a trigger still takes a stop or
+  abort and a new arm, two ring accesses of many core cycles each.
 
   Release 1.0 (before ECO 1) drives ``trig_out`` for one cycle, with
   ``trig_sample`` valid in that cycle only. Its latency is the same.
@@ -178,11 +178,14 @@ Control ring
 
 Each node takes a word from ``ring_in_*`` and passes it to ``ring_out_*`` one
 ring cycle later. Words of frames for other nodes pass unchanged. While
-``ring_rst_n`` is low, ``ring_out_valid`` and ``ring_out_first`` are low.
+``ring_rst_n`` is low, and for two ring cycles after its release, the node
+drives no valid word (``ring_out_valid`` and ``ring_out_first`` are low) and
+drops the words that arrive.
 
 Frames
   A frame is N + 11 words, numbered from 0. The header word has
-  ``ring_in_first`` high.
+  ``ring_in_first`` high. Idle ring cycles (``ring_in_valid`` low) may come
+  between a frame's words and are not counted.
 
   ===========  ==============================  ==============================
   Words        Write frame                     Read frame
@@ -223,8 +226,8 @@ Status word
   =====  ========  ===========================================================
 
   Bits 2:0 hold the code, bits 6:4 the sequencer state as the core saw it
-  (0 for retry), and the other bits are 0. Read data words are 0 unless the
-  code is done.
+  (0 for retry and for a header error), and the other bits are 0. Read data
+  words are 0 unless the code is done.
 
 Timing of a frame
   The node starts the access to the core after the last data word of a write,
@@ -235,8 +238,11 @@ Timing of a frame
   which the 8 pad words cover, so back-to-back frames never see retry for a
   busy handshake. A frame whose access starts while the previous one has not
   finished, or while the core is in reset, gets retry. So does a frame whose
-  access would start within 3 ring cycles after the node's own reset, so that
-  a late answer to a request cut by that reset is never taken for a new one.
+  access would start within 3 ring cycles after the node leaves reset, two
+  ``ring_clk`` edges after the release of ``ring_rst_n``, so that a late
+  answer to a request cut by that reset is never taken for a new one.
+  ``ring_clk`` runs at 40 ns; the frame timing and the retry window after a
+  ring reset hold at that period.
 
 Header errors
   An operation other than read or write, N of 0 or above 4, or a header with
@@ -247,14 +253,15 @@ Header errors
 Registers
 ---------
 
-Every register is 64 bits wide. Unused bits read 0 and ignore writes.
+Every register is 64 bits wide. Unused bits read 0 and ignore writes,
+except in COMMAND (see its row).
 
 =====  ============  ====  =====================================================
 Index  Name          Kind  Fields
 =====  ============  ====  =====================================================
 0x00   ID            RO    31:0 0x54534551, 39:32 ``N_STATES``
-0x01   COMMAND       WO    0 arm, 1 stop, 2 abort, 3 self-test start; exactly one
-                           bit may be set. Reads 0
+0x01   COMMAND       WO    0 arm, 1 stop, 2 abort, 3 self-test start. A value
+                           other than 1, 2, 4 or 8 is an error. Reads 0
 0x02   STATUS        RO    2:0 state, 3 triggered, 4 trigger entry lost,
                            8 self-test done, 9 self-test aborted,
                            28:16 self-test fail per macro, 40:32 entry count,
@@ -272,15 +279,18 @@ Index  Name          Kind  Fields
 
 Any other index is an error. The self-test fail bits are ordered map lanes
 0 to 7, capture words 0 to 3, then the entry-word macro. Entry count and the
-trigger fields are set at arm and hold their values until the next arm.
+trigger fields are cleared at arm, follow the acquisition, and hold their
+values from its end until the next arm.
 Triggered is set when the trigger fires. The trigger entry is the buffer
 index of the entry of the trigger's group, and trigger entry lost is 1 when
 the trigger sample was not stored or its entry has been overwritten by a
 later one. When the trigger's group has no entry at all, the trigger entry
-reads 0 and trigger entry lost is 1. LAST_TIME is 0 after arm until the first
-group entry. Self-test done and aborted never read 1 together, and the fail
-bits of an aborted run are kept. After a self-test all maps and the buffer
-hold test data.
+reads 0 and trigger entry lost is 1. With up to 256 entries written the
+drain starts at index 0; after a wrap the trigger's entry is found by dating
+the drained entries against TRIG_TIME. LAST_TIME is 0 after arm until the
+first group entry. Self-test done and aborted never read 1 together, and
+the fail bits of an aborted run are kept. After a self-test all maps and the
+buffer hold test data.
 
 Map words are written and read at their lane and entry, and take no part in
 processing until the next arm.
@@ -289,6 +299,8 @@ Outcome of each request
 -----------------------
 
 The table gives the status code of each access in each sequencer state.
+An access is judged by the sequencer state of the cycle before its
+execution, which its status word gives.
 
 =====================  =======  =========  ========  ========  =======
 Access                 idle     acquiring  flushing  draining  testing
@@ -305,15 +317,17 @@ self-test start        done     refused    refused   refused   refused
 
 Their effects:
 
-- arm clears the buffer (entry count 0), the timestamp, the timeout counter,
-  the trigger flags and fields, and loads the start state; it enters
-  acquiring. Groups that reach the west pins within 10 cycles either side of
-  the arm's execution may or may not be processed, so the user keeps
-  ``smp_valid`` low then.
+- arm clears the buffer (entry count 0, next write at index 0), the
+  timestamp, the timeout counter, the trigger flags and fields, and loads
+  the start state; it enters acquiring. Groups that reach the west pins
+  within 10 cycles either side of the arm's execution may or may not be
+  processed, so the user keeps ``smp_valid`` low then.
 - stop in acquiring ends processing after the group being processed, if any;
   a group in flight behind it is not processed. Flushing and draining
   follow. Elsewhere it has no effect.
-- abort in acquiring or flushing goes to idle without a drain. In draining,
+- abort in acquiring or flushing goes to idle without a drain. The groups
+  already processed still write their entries, and the entry count includes
+  them. In draining,
   no further entry is read; the entries already in the link stage (at most 4)
   are still transferred in order, and idle follows. An entry on ``cap_data``
   is never withdrawn, and the next arm starts with an empty link. In testing
@@ -322,8 +336,8 @@ Their effects:
   self-test). In idle it has no effect.
 - self-test start clears the self-test flags and enters testing.
 
-A write to a read-only register, or COMMAND with other than one bit set, is
-an error. The refused and error outcomes change nothing.
+A write to a read-only register, or to COMMAND with a value other than 1, 2,
+4 or 8, is an error. The refused and error outcomes change nothing.
 
 The stop action and a stop command in the same cycle give one stop. An abort
 that meets a stop action in the same cycle wins.
@@ -353,18 +367,12 @@ Cycles            Self-test
 
 A whole run thus takes 5,127 cycles, 35.9 us at 7.0 ns and 32.8 us at
 6.4 ns. An abort executed
-in cycle n, counted in the same way, stops the test when n is at most 5,122,
-the cycle of the last operation. From cycle 5,123 on it no longer stops
+in cycle n, counted in the same way, at most 5,122 (the cycle of the last
+operation) makes no operation in cycle n; aborted is set in cycle n + 5 and
+the state reads idle in n + 6. From cycle 5,123 on it no longer stops
 anything, and the test ends with done in cycle 5,127. A read of STATUS
 returns the flags of the cycle after its execution, so the first read to
 show done is one executed in cycle 5,126.
-
-Every access takes the same path from the ring node to the core. With
-``ring_clk`` at the period of ``clk`` and in a fixed phase with it, two
-accesses whose frames start them n ring cycles apart are therefore executed
-exactly n cycles apart, which makes these cycles visible at the ring. At that
-period the handshake outlasts its frame, so the next frame must follow a few
-idle ring words later to avoid retry.
 
 Resets
 ------
@@ -373,24 +381,26 @@ Resets
 register and counter goes to 0 (START too), and ``cap_valid`` and ``trig_out``
 fall. The contents of the maps and of the buffer are undefined after a core
 reset, because a reset that is asserted while a macro is being written can
-change any word of it. Every map must be written again before the next arm. While it is low, and
-in the first cycle after it, no group is taken and no transfer is offered.
-The ring node keeps running: frames for tseq get retry while the core is in
-reset as the node sees it. A request that the core finds up in the first cycle
-after its reset was raised before the reset, since the node cannot raise a
-new one that early. It gets error and is not executed, even where the core
-had executed it before the reset and the node had not yet seen the
-acknowledge. A configuration write that took place before the reset is undone by
-it.
+change any word of it. Every map must be written again before the next
+arm. While it is low, and at the first two ``clk`` edges after its release,
+no group is taken and no transfer is offered. The ring node keeps running:
+frames for tseq get retry while the core is in reset as the node sees it,
+except a header error, which gets error. A request that the core finds up in
+the first cycle after its reset was raised before the reset, since the node
+cannot raise a new one that early. It gets error and is not executed, even
+where the core had executed it before the reset and the node had not yet
+seen the acknowledge. A configuration write that took place before the reset
+is undone by it.
 
 ``ring_rst_n`` alone resets the ring node only. Acquisition, draining and
-the self-test go on. While it is low the node drives no valid word, and after
-it the node decodes only from the next header word. A request in flight is
-either executed once, with its own data, or not at all, and never left
-pending: the core completes the handshake when the node lets the request
-fall.
+the self-test go on. The node drives and drops words as Control ring says,
+and after it leaves reset it decodes only from the next header word. A
+request in flight is either executed once, with its own data, or not at
+all, and never left pending: the core completes the handshake when the node
+lets the request fall.
 
-``test_mode`` high bypasses both reset synchronizers, for scan.
+A reset pulse shorter than a clock period also resets in full, for either
+reset. ``test_mode`` high bypasses both reset synchronizers, for scan.
 
 Derivative with a 512-group capture buffer
 ------------------------------------------
@@ -426,7 +436,9 @@ Registers
   bit 41 and bit 56 are 0 in the releases, whose fields end at 40 and 55.
   The other bits of both registers read 0. The entry count saturates at 512;
   the trigger entry is the buffer index of the trigger group's entry, 0 to
-  511, with the rules of Registers for trigger entry lost.
+  511, with the rules of Registers for trigger entry lost. With up to 512
+  entries written the drain starts at index 0; after a wrap the trigger's
+  entry is found by dating the drained entries against TRIG_TIME.
 
 Memory self-test
   The self-test runs March C- on all 13 macros in step on one address
@@ -456,9 +468,10 @@ Memory self-test
   ================  ==============================================
 
   A whole run thus takes 10,247 cycles, 71.7 us at 7.0 ns. An abort executed
-  in cycle n stops the test when n is at most 10,242, the cycle of the last
-  operation; from cycle 10,243 on it no longer stops anything, and the test
-  ends with done in cycle 10,247. The first STATUS read to show done is one
+  in cycle n at most 10,242 (the cycle of the last operation) makes no
+  operation in cycle n; aborted is set in cycle n + 5 and the state reads
+  idle in n + 6. From cycle 10,243 on it no longer stops anything, and the
+  test ends with done in cycle 10,247. The first STATUS read to show done is one
   executed in cycle 10,246. Operation k of a background's element follows
   March C-: element 0 writes addresses 0 to 511 (operations 0 to 511),
   elements 1 and 2 read and then write each address upwards (512 to 1,535 and
